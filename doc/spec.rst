@@ -1,0 +1,363 @@
+Broadcloth-CBUF specification
+=============================
+
+Broadcloth-CBUF is the operand buffer of one CNN engine cluster. It holds
+clustered weight indices and decodes them into INT8 weights, holds
+compressed INT8 activations in two ping-pong buffers, pairs weights with
+activations sixteen lanes wide, drops windows that would do no work, and
+issues the rest to the 16-lane PE array on its west side. Results come back
+from the PE array and are compressed into the other buffer for the next
+layer. Tables, data and commands arrive as packets on the NoC fill port, and
+data and status leave on the drain port.
+
+What is seen at the ports is given in ``doc/interface.rst``. This note
+covers the units, the pipeline, clocks and resets, the floorplan and the
+main sizes and margins. The function follows two published designs: the
+base and delta weight tables with requantization of "A Case Study of
+On-chip Memory Subsystem Design for Low-Power CNN Accelerators"
+(Memsqueezer), sections IV.B and IV.C, its frequent-pattern activation
+buffer, section IV.D, and its zero-operand elimination, section V.B; and
+the zero skipping of "EIE: Efficient Inference Engine on Compressed Deep
+Neural Network", section 6.2.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - module
+     - instance
+     - job
+   * - ``cbuf``
+     -
+     - top: port registers, reset synchronizers, unit wiring
+   * - ``cbuf_async_fifo``
+     - ``u_fill_fifo``, ``u_drain_fifo``
+     - NoC crossings, 8 entries, Gray pointers, reset handshake
+   * - ``cbuf_cmd``
+     - ``u_cmd``
+     - packet parsing, command rules, table and buffer writes, layer and
+       dictionary registers, read responses, status
+   * - ``cbuf_stream``
+     - ``u_stream``
+     - run slots, window and pass walk, launch rule, pass markers, index
+       reads, pipeline tags
+   * - ``cbuf_index_buf``
+     - ``u_index``
+     - four index banks and their port selection
+   * - ``cbuf_decode_lane``
+     - ``g_lane[L].u_lane``
+     - base and delta reads, requantize-and-add
+   * - ``cbuf_act_buf``
+     - ``g_act[B].u_act``
+     - prefix table and line store of one buffer, port selection
+   * - ``cbuf_decompress``
+     - ``u_decompress``
+     - sizes, offset recurrence, line gather, unpack, pattern expansion
+   * - ``cbuf_compress``
+     - ``u_compress``
+     - writeback register, classification, packing, offset recurrence,
+       write-through, overflow
+   * - ``cbuf_skip``
+     - ``u_skip``
+     - zero and threshold masks, window drop, mask-and-issue register
+   * - ``cbuf_issue``
+     - ``u_issue``
+     - issue buffer, credit counter, operand output register
+   * - ``cbuf_clock_gate``
+     - ``u_gate*``
+     - kit clock gate with scan enable
+   * - ``cbuf_sync``
+     -
+     - two-flop synchronizer
+   * - ``cbuf_reset_sync``
+     - ``u_core_reset``, ``u_noc_reset``
+     - asynchronous assertion, synchronous release, test bypass
+   * - ``cbuf_sram_256x64``, ``cbuf_sram_256x32``, ``cbuf_sram_64x21``
+     - ``u_*.u_macro``
+     - the only modules that name a macro
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 42 20
+
+   * - use
+     - macro
+     - instance
+     - count
+   * - index buffer
+     - fakeram_256x64
+     - ``u_index.g_bank[K].u_bank.u_macro``
+     - 4
+   * - base tables
+     - fakeram7_256x32
+     - ``g_lane[L].u_lane.u_base.u_macro``
+     - 4
+   * - delta tables
+     - fakeram7_64x21
+     - ``g_lane[L].u_lane.u_delta.u_macro``
+     - 4
+   * - prefix tables
+     - fakeram_256x64
+     - ``g_act[B].u_act.u_prefix.u_macro``
+     - 2
+   * - line stores
+     - fakeram_256x64
+     - ``g_act[B].u_act.u_line_lo.u_macro``, ``u_line_hi.u_macro``
+     - 4
+
+No 256x128 macro is used. Index bank ``K`` holds the rows of half ``K / 2``
+whose row number has parity ``K mod 2``, at bank address ``row[8:1]``. So
+each window reads its own row in its own cycle, and consecutive windows
+alternate between the even and odd bank of a half. A WRITE_INDEX beat writes
+the even and the odd bank in one cycle.
+
+The macros' Verilog models in the kit OR each write into the old word, so
+the project simulates each shape with its own model (``tb/models``), with
+the kit's pins, in which a write replaces the word. As in the kit's model,
+a cycle without ``ce_in`` leaves the read data unknown, so every unit takes
+its read data in the cycle after the read.
+
+Conventions inside the core
+---------------------------
+
+Every core unit has ``clk`` (``core_clk``), ``rst_n`` (the synchronous
+active-low reset from ``u_core_reset``) and ``scan_en`` for its clock gates.
+Registers use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one; the two reset synchronizers are the only exception.
+Datapath registers that need no reset have none.
+
+A dictionary travels as 33 bits, entry ``e`` in bits ``11e+10:11e`` with the
+kind in its low 3 bits and the constant above. A step term travels as 5
+bits laid out as in SET_LAYER. ``cbuf_pkg`` holds these sizes and codes.
+
+Unit boundaries
+---------------
+
+Cycle numbers below count from the index read of a window (cycle 0), as in
+the weight path.
+
+``cbuf_index_buf``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``rd_valid``, ``rd_row[9:0]``
+     - in
+     - cycle 0: read index row ``rd_row``
+   * - ``rd_data[63:0]``
+     - out
+     - cycle 1: the row, from the bank output through a select that a
+       register of cycle 0 drives
+   * - ``wr_valid``, ``wr_pair[8:0]``, ``wr_data[127:0]``
+     - in
+     - write rows ``2 wr_pair`` (bits 63:0) and ``2 wr_pair + 1`` (bits
+       127:64); never in a half that a run reads
+
+``cbuf_decode_lane`` (parameter ``LANE``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``in_valid``, ``index_word[15:0]``
+     - in
+     - cycle 1: the lane's index word, straight from ``rd_data``; base and
+       delta tables are read in this cycle
+   * - ``step0[4:0]``, ``step1[4:0]``
+     - in
+     - step terms, stable while a run is active
+   * - ``base_we``, ``base_addr[7:0]``, ``base_wdata[31:0]``
+     - in
+     - command unit write of a base entry, never during a run
+   * - ``delta_we``, ``delta_addr[5:0]``, ``delta_wdata[15:0]``
+     - in
+     - command unit write of a delta entry (macro bits 20:16 written 0)
+   * - ``weights[31:0]``
+     - out
+     - cycle 3: four INT8 weights, registered at the end of cycle 2
+
+``cbuf_skip``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``in_valid``, ``in_marker``
+     - in
+     - cycle 3: a window (or a pass marker) is at the mask stage
+   * - ``weights[127:0]``, ``acts[127:0]``
+     - in
+     - cycle 3: PE lane ``i`` in bits ``8i+7:8i``
+   * - ``threshold[6:0]``
+     - in
+     - layer threshold
+   * - ``out_valid``, ``out_data[271:0]``
+     - out
+     - cycle 4: the mask-and-issue register holds a window to issue, laid
+       out as ``pe_op_data``
+   * - ``out_drop``
+     - out
+     - cycle 4: the window that reached this register was dropped
+
+``cbuf_issue`` (parameter ``ISSUE_DEPTH``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``in_valid``, ``in_data[271:0]``
+     - in
+     - cycle 4: from the mask-and-issue register
+   * - ``pe_op_credit``
+     - in
+     - port; registered before it is counted
+   * - ``pe_op_valid``, ``pe_op_data[271:0]``
+     - out
+     - port, from the operand output register (cycle 5 at the earliest)
+   * - ``occupancy[3:0]``
+     - out
+     - windows in the issue buffer (O), registered
+   * - ``credits[3:0]``
+     - out
+     - credits held (K), registered
+
+``cbuf_decompress``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - port
+     - dir
+     - meaning
+   * - ``dict0[32:0]``, ``dict1[32:0]``
+     - in
+     - dictionaries of buffers A and B
+   * - ``prime``, ``prime_buf``
+     - in
+     - load lines 0 and 1 of ``prime_buf`` into the restart register; sent
+       once before the first launch of each run
+   * - ``launch_ready``
+     - out
+     - a window may be launched; low from ``prime`` until the restart
+       register is loaded
+   * - ``launch``, ``launch_buf``, ``launch_window[8:0]``
+     - in
+     - launch window ``launch_window`` of the primed buffer; windows of a
+       pass come in order from 0, with any gaps between them
+   * - ``prefix_ce[1:0]``, ``prefix_addr[7:0]``
+     - out
+     - prefix reads, ``ce`` bit ``B`` for buffer ``B``
+   * - ``prefix_rdata0[63:0]``, ``prefix_rdata1[63:0]``
+     - in
+     - prefix read data of each buffer, in the cycle after the read
+   * - ``line_ce[1:0]``, ``line_addr[7:0]``
+     - out
+     - line reads, both halves of a line at once
+   * - ``line_rdata0[127:0]``, ``line_rdata1[127:0]``
+     - in
+     - line read data of each buffer
+   * - ``act_valid``, ``act_data[127:0]``
+     - out
+     - the window's activations, registered, ``DECOMP_LATENCY`` cycles after
+       its launch; value ``v`` in bits ``8v+7:8v``
+
+``cbuf_compress``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - port
+     - dir
+     - meaning
+   * - ``dict0[32:0]``, ``dict1[32:0]``
+     - in
+     - dictionaries; the open buffer's is stable while it is open
+   * - ``open``, ``open_buf``, ``open_count[9:0]``
+     - in
+     - OPEN_OUTPUT takes effect: start at window 0, line 0, nibble 0
+   * - ``closed``
+     - out
+     - one-cycle pulse: the output has accepted ``open_count`` writebacks
+       and written them
+   * - ``pe_wb_valid``, ``pe_wb_data[127:0]``
+     - in
+     - port; the data goes into the writeback input register
+   * - ``pe_wb_ready``
+     - out
+     - port register
+   * - ``prefix_we[1:0]``, ``prefix_addr[7:0]``, ``prefix_wdata[63:0]``
+     - out
+     - prefix row writes, ``we`` bit ``B`` for buffer ``B``
+   * - ``lo_we[1:0]``, ``lo_addr[7:0]``, ``lo_wdata[63:0]``
+     - out
+     - ``line_lo`` writes (line bits 63:0)
+   * - ``hi_we[1:0]``, ``hi_addr[7:0]``, ``hi_wdata[63:0]``
+     - out
+     - ``line_hi`` writes (line bits 127:64)
+   * - ``overflow``
+     - out
+     - one-cycle pulse when the first window that does not fit is dropped
+   * - ``stored_windows[9:0]``, ``end_line[8:0]``, ``end_nibble[4:0]``
+     - out
+     - windows stored and the stream's end position, for the status word
+
+``cbuf_act_buf``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - meaning
+   * - ``dec_prefix_ce``, ``dec_prefix_addr[7:0]``
+     - in
+     - decompressor prefix read
+   * - ``dec_line_ce``, ``dec_line_addr[7:0]``
+     - in
+     - decompressor line read
+   * - ``cmp_prefix_we``, ``cmp_prefix_addr``, ``cmp_prefix_wdata[63:0]``
+     - in
+     - compressor prefix write
+   * - ``cmp_lo_we``, ``cmp_lo_addr``, ``cmp_lo_wdata[63:0]``
+     - in
+     - compressor ``line_lo`` write
+   * - ``cmp_hi_we``, ``cmp_hi_addr``, ``cmp_hi_wdata[63:0]``
+     - in
+     - compressor ``line_hi`` write
+   * - ``cmd_prefix_ce``, ``cmd_prefix_we``, ``cmd_prefix_addr``,
+       ``cmd_prefix_wdata[63:0]``
+     - in
+     - command unit prefix access
+   * - ``cmd_line_ce``, ``cmd_line_we``, ``cmd_line_addr``,
+       ``cmd_line_wdata[127:0]``
+     - in
+     - command unit line access, both halves
+   * - ``prefix_rdata[63:0]``, ``line_rdata[127:0]``
+     - out
+     - read data, in the cycle after the read
+
+The command rules keep the three users of a buffer apart: a run's buffer is
+never open for output and the command unit waits for runs, so at most one
+of them drives a macro in any cycle. The buffer asserts this.
