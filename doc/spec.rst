@@ -361,3 +361,158 @@ the weight path.
 The command rules keep the three users of a buffer apart: a run's buffer is
 never open for output and the command unit waits for runs, so at most one
 of them drives a macro in any cycle. The buffer asserts this.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.937 ns (1.067 GHz)
+     - 10 ns
+     - stream, tables, buffers, command unit, core sides of the FIFOs
+   * - ``noc_clk``
+     - ``noc_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - NoC sides of the fill and drain FIFOs
+
+The two clocks are asynchronous. In ``func`` both run at speed with
+``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 10 ns with
+``scan_en`` and ``test_mode`` at 1. Each mode has its own SDC
+(``constraints/cbuf_func.sdc``, ``constraints/cbuf_shift.sdc``).
+
+Only the fill and drain FIFOs carry data between the domains. Their words
+are written in the source domain and read through a multiplexer that the
+synchronized write pointer qualifies. Pointers cross as Gray codes through
+two-flop synchronizers (``cbuf_sync``). The SDC bounds every crossing by a
+maximum delay of one core period, with hold removed.
+
+Resets
+------
+
+``core_rst_n`` and ``noc_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in each domain (``cbuf_reset_sync``). These
+four flops are the only ones with an asynchronous reset and the only ones
+outside the scan chains. Every other register takes a synchronous reset
+from its domain's synchronizer. In ``test_mode`` the synchronizer is
+bypassed so that the tester drives reset directly.
+
+A reset of either domain empties both FIFOs on both sides. Each side clears
+its pointers and stays cleared until a synchronized acknowledge shows that
+the other side has cleared too. So a core reset pulse of one cycle cannot
+restart the core side while the NoC side still holds old pointers (the
+failing case of the design review). The fill FIFO's NoC side counts the
+beats of each packet from its header, and this count is reset by
+``noc_rst_n`` alone, so after a core reset it discards the rest of a packet
+that the reset cut.
+
+Weight path
+-----------
+
+Cycles count from the index read (cycle 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - index row read from the even or odd bank of the run's half
+   * - 1
+     - bank select, lane word, base and delta table reads
+   * - 2
+     - requantize-and-add with saturation, registered
+   * - 3
+     - threshold compare, activation zero flags, window drop and lane mask,
+       into the mask-and-issue register
+   * - 4
+     - issue buffer, or its bypass when empty, into the operand output
+       register
+   * - 5
+     - ``pe_op_valid`` with the window
+
+So the index-read-to-operand latency is five cycles, one under the limit of
+six. Cycle 1 is the tightest: the bank's clock-to-output, a 4:1 bank select
+and the table macro's address setup share one period.
+
+Activation path
+---------------
+
+The decompressor is launched ``DECOMP_LATENCY`` cycles (5) before its
+window reaches the mask stage, that is two cycles before the index read.
+Its stages are the prefix read, the window size from the prefix word and
+the dictionary, the offset recurrence with the line read, the align of the
+two gathered lines to the window's first nibble, and the field select and
+pattern expansion into the activation register.
+
+The offset recurrence is the one loop that must close in a cycle. It adds
+the 5-bit nibble offset and the window size (0 to 32, precomputed one stage
+earlier). Bit 5 of the sum is the line advance and bits 4:0 the next
+offset. A window of 32 nibbles starting at nibble 31 ends in the next line,
+so a window touches at most two lines, and the gather holds the current
+and the next line (256 bits). On an advance the line after next is read, so
+the line store takes at most one read a window. Lines 0 and 1 of the input
+buffer stay in a restart register, loaded when a run starts, so a new pass
+reads no line and costs no cycle.
+
+The compressor takes a writeback into its input register (cycle 0),
+classifies the sixteen values and sizes the window (1), packs the fields
+and runs its own offset recurrence (2), aligns and merges them into a
+two-line staging register (3) and writes every changed half-line through
+to the line store (4). A payload can touch three half-lines, the third
+always partial. That one is written in cycle 5, unless the next window
+writes the same half-line in that cycle, in which case the next window's
+write carries both. Each macro then takes at most one write a cycle at one
+writeback a cycle. The writeback-to-line-store latency is five cycles, at
+the limit.
+
+Launch rule and credit loop
+---------------------------
+
+A window or marker is launched only when ``O + F + 1 <= ISSUE_DEPTH + K``,
+where O is the issue buffer occupancy, F the windows and markers launched
+but not yet out of the mask-and-issue register (sent, buffered or dropped),
+and K the credits held. Every window in flight ends either in the issue
+buffer or on the port with a credit, so the buffer cannot overflow when
+the PE array stops returning credits.
+
+At one window a cycle, F holds the six windows launched in the six cycles
+before the decision, since a window leaves the mask-and-issue register six
+cycles after its launch. A credit returned by the PE array in the cycle
+after its window is counted again three cycles after the window left the
+output register, so K settles at five of the eight credits. The rule then
+reads ``0 + 6 + 1 <= ISSUE_DEPTH + 5``, which holds for every depth from 2
+up. The issue buffer fills only when credits stop.
+
+I/O budgets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - uncertainty
+     - left inside the block
+   * - PE ports, ``core_clk``
+     - 330 ps
+     - 28 ps
+     - 579 ps
+   * - NoC ports, ``noc_clk``
+     - 600 ps
+     - 38 ps
+     - 612 ps
+
+Every PE and NoC port is registered at the boundary, so each budget holds
+only a wire and a flop, except ``noc_drain_ready``. It enables the drain
+output register in the same cycle to keep one beat a cycle, and its 612 ps
+hold a select, the clock gate enable or the register's data mux.
