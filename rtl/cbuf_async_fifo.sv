@@ -1,0 +1,284 @@
+// Eight-word dual-clock FIFO with Gray pointers and a reset handshake between its two sides.
+module cbuf_async_fifo #(
+  parameter int WIDTH = 128,
+  parameter bit FRAMING = 1'b0          // the write side follows packet framing from header beat counts
+) (
+  input  logic             scan_en,
+
+  // WRITE SIDE
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_peer_rst_n,  // read domain reset as seen in the write domain
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_ready,
+  output logic [3:0]       wr_space,       // free entries, counting writes up to the last cycle
+  output logic             wr_clearing,
+
+  // READ SIDE
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_peer_rst_n,  // write domain reset as seen in the read domain
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  input  logic             rd_ready,
+  output logic             rd_clearing
+);
+
+  localparam int DEPTH = 8;
+
+  // CROSSING REGISTERS
+  logic       wr_request;               // the write side was reset and asks the read side to clear
+  logic       wr_ack;                   // the write side holds and has cleared for a read side request
+  logic [3:0] wr_gray;
+  logic       rd_request;
+  logic       rd_ack;
+  logic [3:0] rd_gray;
+
+  // WRITE SIDE HANDSHAKE
+  // A side is held from its own request until the other side has acknowledged it and dropped
+  // the acknowledge again, and while it acknowledges a request of the other side. Its pointers
+  // change only while the other side is known to be held, and a request is dropped two cycles
+  // after the clear, so the other side sees the cleared pointers before it restarts.
+  logic       wr_peer_request;
+  logic       wr_peer_ack;
+  logic       wr_reset;
+  logic       wr_hold;
+  logic       wr_clear;                 // the read side holds, so the pointers are cleared
+  logic [1:0] wr_cleared;               // cycles of clearing, up to two
+
+  cbuf_sync #(
+    .WIDTH (2)
+  ) u_wr_handshake_sync (
+    .clk (wr_clk),
+    .d   ({rd_request, rd_ack}),
+    .q   ({wr_peer_request, wr_peer_ack})
+  );
+
+  assign wr_reset = !wr_rst_n || !wr_peer_rst_n;
+  assign wr_hold = wr_reset || wr_request || wr_ack || wr_peer_request || wr_peer_ack;
+  assign wr_clear = (wr_request && wr_peer_ack) || wr_peer_request;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_reset) begin
+      wr_request <= 1'b1;
+      wr_ack <= 1'b0;
+      wr_cleared <= 2'b00;
+    end else begin
+      if (wr_peer_ack && wr_cleared[1]) begin
+        wr_request <= 1'b0;
+      end
+      wr_ack <= wr_peer_request;
+      wr_cleared <= wr_clear ? {wr_cleared[0], 1'b1} : 2'b00;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    wr_clearing <= wr_hold;
+  end
+
+  // PACKET FRAMING
+  // After a clear, the rest of a packet that the clear cut is still taken from the port but not
+  // stored, and storing starts again at the next header. Only a write side reset restarts the
+  // count. A header taken at the edge where a read side reset first holds this side is stored
+  // in entry 0 and survives the clear, because the port could not refuse it.
+  logic wr_accept;
+  logic wr_keep;
+  logic wr_restart;                     // a header is kept as the first word after the clear
+
+  assign wr_accept = wr_valid && wr_ready;
+
+  if (FRAMING) begin : g_framing
+    logic [11:0] remaining;             // payload beats still to come in the current packet
+    logic [11:0] remaining_next;
+    logic        discard;
+    logic        header;
+    logic        hold_start;
+    logic        restart_now;
+    logic        restarted;
+
+    assign hold_start = wr_hold && !wr_clearing;
+    assign header = remaining == 12'd0;
+    assign remaining_next = !wr_accept ? remaining : header ? wr_data[31:20] : remaining - 12'd1;
+    assign restart_now = hold_start && wr_accept && header && wr_rst_n && !wr_peer_rst_n;
+    assign wr_keep = wr_hold ? restart_now : header || !discard;
+    assign wr_restart = restart_now || restarted;
+
+    always_ff @(posedge wr_clk) begin
+      if (!wr_rst_n) begin
+        remaining <= 12'd0;
+        discard <= 1'b0;
+        restarted <= 1'b0;
+      end else begin
+        remaining <= remaining_next;
+        if (hold_start) begin
+          discard <= remaining_next != 12'd0 && !restart_now;
+        end else if (wr_accept && header) begin
+          discard <= 1'b0;
+        end
+        restarted <= wr_hold && wr_restart;
+      end
+    end
+  end else begin : g_no_framing
+    assign wr_keep = !wr_hold;
+    assign wr_restart = 1'b0;
+  end
+
+  // WRITE POINTER
+  logic [3:0] wr_peer_gray;
+  logic [3:0] wr_peer_binary;
+  logic       wr_store;
+  logic [2:0] wr_slot;
+  logic [3:0] wr_binary;
+  logic [3:0] wr_binary_next;
+  logic [3:0] wr_space_next;
+
+  cbuf_sync #(
+    .WIDTH (4)
+  ) u_wr_pointer_sync (
+    .clk (wr_clk),
+    .d   (rd_gray),
+    .q   (wr_peer_gray)
+  );
+
+  assign wr_peer_binary = {wr_peer_gray[3], ^wr_peer_gray[3:2], ^wr_peer_gray[3:1], ^wr_peer_gray[3:0]};
+  assign wr_store = wr_accept && wr_keep;
+  assign wr_slot = wr_hold ? 3'd0 : wr_binary[2:0];
+  assign wr_binary_next = wr_binary + 4'(wr_store);
+  assign wr_space_next = 4'(DEPTH) - (wr_binary_next - wr_peer_binary);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_binary <= 4'(wr_restart);
+      wr_gray <= 4'(wr_restart);
+    end else if (!wr_hold) begin
+      wr_binary <= wr_binary_next;
+      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      wr_space <= 4'd0;
+      wr_ready <= 1'b0;
+    end else begin
+      wr_space <= wr_space_next;
+      wr_ready <= wr_space_next != 4'd0;
+    end
+  end
+
+  // STORAGE
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    cbuf_clock_gate u_gate (
+      .clk       (wr_clk),
+      .enable    (wr_store && wr_slot == 3'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= wr_data;
+    end
+
+    assign storage[e] = word;
+  end
+
+  // READ SIDE HANDSHAKE
+  logic       rd_peer_request;
+  logic       rd_peer_ack;
+  logic       rd_reset;
+  logic       rd_hold;
+  logic       rd_clear;                 // the write side holds, so the pointers are cleared
+  logic [1:0] rd_cleared;
+
+  cbuf_sync #(
+    .WIDTH (2)
+  ) u_rd_handshake_sync (
+    .clk (rd_clk),
+    .d   ({wr_request, wr_ack}),
+    .q   ({rd_peer_request, rd_peer_ack})
+  );
+
+  assign rd_reset = !rd_rst_n || !rd_peer_rst_n;
+  assign rd_hold = rd_reset || rd_request || rd_ack || rd_peer_request || rd_peer_ack;
+  assign rd_clear = (rd_request && rd_peer_ack) || rd_peer_request;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_reset) begin
+      rd_request <= 1'b1;
+      rd_ack <= 1'b0;
+      rd_cleared <= 2'b00;
+    end else begin
+      if (rd_peer_ack && rd_cleared[1]) begin
+        rd_request <= 1'b0;
+      end
+      rd_ack <= rd_peer_request;
+      rd_cleared <= rd_clear ? {rd_cleared[0], 1'b1} : 2'b00;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_clearing <= rd_hold;
+  end
+
+  // READ POINTER
+  // The output register loads only while the synchronized write pointer shows a word, so the
+  // storage is never read while its write domain may still change it.
+  logic [3:0] rd_peer_gray;
+  logic       rd_nonempty;
+  logic       rd_load;
+  logic       rd_take;
+  logic [3:0] rd_binary;
+  logic [3:0] rd_binary_next;
+
+  cbuf_sync #(
+    .WIDTH (4)
+  ) u_rd_pointer_sync (
+    .clk (rd_clk),
+    .d   (wr_gray),
+    .q   (rd_peer_gray)
+  );
+
+  assign rd_nonempty = rd_gray != rd_peer_gray;
+  assign rd_load = !rd_valid || rd_ready;
+  assign rd_take = rd_load && rd_nonempty && !rd_hold;
+  assign rd_binary_next = rd_binary + 4'(rd_take);
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_binary <= 4'd0;
+      rd_gray <= 4'd0;
+    end else if (!rd_hold) begin
+      rd_binary <= rd_binary_next;
+      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      rd_valid <= 1'b0;
+    end else if (rd_load) begin
+      rd_valid <= rd_nonempty;
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic output_clk;
+
+  cbuf_clock_gate u_output_gate (
+    .clk       (rd_clk),
+    .enable    (rd_take),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rd_data <= storage[rd_binary[2:0]];
+  end
+
+endmodule

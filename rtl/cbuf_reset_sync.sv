@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and release on the second clock edge.
+module cbuf_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic first;
+  logic second;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // The tester drives reset directly in scan test
+  assign rst_n = test_mode ? rst_in_n : second;
+
+endmodule
