@@ -156,8 +156,8 @@ Each cycle with ``pe_op_credit`` high returns one credit. The PE array must
 never return more credits than it has been sent windows; it shares
 ``core_rst_n``, so a core reset clears both sides.
 
-A credit returned in cycle ``t`` can be spent by a window sent in cycle
-``t + 2``. With eight credits and a PE array that returns each credit in the
+A credit returned in cycle ``t`` allows a window on the port from cycle
+``t + 3``. With eight credits and a PE array that returns each credit in the
 cycle after it takes the window, the port sends one window a cycle.
 
 Writeback port
@@ -276,7 +276,9 @@ Opcodes:
      - Returns the status word. With target bit 0 set, the error and
        overflow flags are cleared after the status is taken.
 
-Codes 0x0, 0xD, 0xE and 0xF are unknown opcodes. The target selects a
+The address is ignored by opcodes that name no memory word (SET_LAYER,
+SET_DICT, OPEN_OUTPUT, RUN and READ_STATUS), though a READ_STATUS response
+repeats it. Codes 0x0, 0xD, 0xE and 0xF are unknown opcodes. The target selects a
 buffer only for opcodes 0x4, 0x5, 0x7, 0x8, 0x9, 0xA and 0xB, where a target
 above 1 is out of range; the other opcodes ignore it, apart from bit 0 of
 READ_STATUS.
@@ -296,8 +298,8 @@ SET_LAYER operands:
      - threshold, a 7-bit magnitude
 
 SET_DICT operands: entry ``e`` (0 to 2) in bits ``32+16e+15:32+16e``, with
-the kind in the low 3 bits and the constant in the high 8 bits. Kinds 5 to 7
-are out of range.
+the kind in the low 3 bits and the constant in the high 8 bits; bits 7:3
+of an entry are ignored. Kinds 5 to 7 are out of range.
 
 RUN operands:
 
@@ -354,7 +356,9 @@ The READ_STATUS payload is one beat:
 
 Bits 2, 4 and 5 and the output figures change with traffic. A test reads
 them only when the block is idle, that is with no run active or queued and
-no output open.
+no output open. Only the error flag and bit 3 are certain while the block
+is busy, and a clear of the flags while an output is open can race with
+its overflow. After a core reset every status field is 0.
 
 Weights
 -------
@@ -482,14 +486,18 @@ against the buffer's dictionary, its prefix word is written to prefix row
 ``k-1``.
 
 A window fits when ``k`` is below 512 and its payload ends at stream
-position 8192 or before (the end of line 255). From the first writeback
+position 8192 or before (the end of line 255). Because ``N`` is at most
+512, the prefix table itself never overflows: an OPEN_OUTPUT for 513 is
+rejected, and 512 windows fill the table exactly. From the first writeback
 that does not fit, that writeback and every later one of the same output
 are accepted and dropped, and the overflow flag is set. The windows stored
 before it are kept.
 
 After the output closes, the buffer holds for each stored window its prefix
 word and its payload. In the last line that holds payload, the nibbles past
-the end read as zero; later lines keep their earlier contents. When the
+the end read as zero; later lines keep their earlier contents. An output
+that ends exactly on a line boundary leaves the next line untouched, and an
+output whose windows have no payload writes no line. When the
 number of stored windows is odd, bits 63:32 of the last prefix row read as
 zero.
 
@@ -576,19 +584,23 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released on the clock of their
-own domain. While a domain's reset is held, and until both sides of the NoC
+own domain. The port registers take a reset at the first edge of their own
+clock after it is asserted. From then on, and until both sides of the NoC
 FIFOs have cleared after either reset, ``noc_fill_ready`` and
 ``noc_drain_valid`` are low. While ``core_rst_n`` is held, ``pe_op_valid``
-and ``pe_wb_ready`` are low. The ports accept again at most 32 cycles of the
-slower clock after the reset is released. A reset pulse of one cycle is
-enough.
+and ``pe_wb_ready`` are low from the first ``core_clk`` edge. A core reset
+pulse shorter than a ``noc_clk`` cycle may not show on the NoC ports at
+all. The ports accept again
+at most 32 cycles of the slower clock after the reset is released. A reset
+pulse of one cycle is enough.
 
 ``core_rst_n`` alone:
 
 * All core state returns to its reset value: no run, no open output, the
   step terms disabled, threshold 0, dictionaries at their reset values,
   flags clear, credits at 8.
-* Both FIFOs are emptied. A drain response in progress is cut short.
+* Both FIFOs are emptied. Beats waiting in the fill FIFO are lost, and a
+  drain response in progress is cut short.
 * The memories keep their contents, but nothing in the block refers to
   them, so a host loads tables, buffers and registers again.
 * The NoC side was not reset. If a packet was being received, the rest of

@@ -73,7 +73,7 @@ Units
      -
      - two-flop synchronizer
    * - ``cbuf_reset_sync``
-     - ``u_core_reset``, ``u_noc_reset``
+     - ``u_core_reset``, ``u_noc_reset``, ``u_core_reset_noc``
      - asynchronous assertion, synchronous release, test bypass
    * - ``cbuf_sram_256x64``, ``cbuf_sram_256x32``, ``cbuf_sram_64x21``
      - ``u_*.u_macro``
@@ -399,9 +399,12 @@ Resets
 ------
 
 ``core_rst_n`` and ``noc_rst_n`` are asserted asynchronously and released
-through a two-flop synchronizer in each domain (``cbuf_reset_sync``). These
-four flops are the only ones with an asynchronous reset and the only ones
-outside the scan chains. Every other register takes a synchronous reset
+through a two-flop synchronizer in each domain (``cbuf_reset_sync``).
+``core_rst_n`` has a second synchronizer on ``noc_clk`` (``u_core_reset_noc``),
+which holds the NoC sides of both FIFOs from the first NoC edge of a core
+reset. Without it, a beat accepted just after a one-cycle core reset would be
+lost when the FIFO clears behind it. These six flops are the only ones with
+an asynchronous reset and the only ones outside the scan chains. Every other register takes a synchronous reset
 from its domain's synchronizer. In ``test_mode`` the synchronizer is
 bypassed so that the tester drives reset directly.
 
@@ -409,8 +412,10 @@ A reset of either domain empties both FIFOs on both sides. Each side clears
 its pointers and stays cleared until a synchronized acknowledge shows that
 the other side has cleared too. So a core reset pulse of one cycle cannot
 restart the core side while the NoC side still holds old pointers (the
-failing case of the design review). The fill FIFO's NoC side counts the
-beats of each packet from its header, and this count is reset by
+failing case of the design review). A side that asks for a clear keeps its pointers until
+the other side acknowledges, then clears them, so a reader that has not yet
+seen the request cannot read a stale word. The fill FIFO's NoC side counts
+the beats of each packet from its header, and this count is reset by
 ``noc_rst_n`` alone, so after a core reset it discards the rest of a packet
 that the reset cut.
 
@@ -492,6 +497,12 @@ after its window is counted again three cycles after the window left the
 output register, so K settles at five of the eight credits. The rule then
 reads ``0 + 6 + 1 <= ISSUE_DEPTH + 5``, which holds for every depth from 2
 up. The issue buffer fills only when credits stop.
+
+The decompressor takes its prefix read enable straight from the launch, so
+the launch decision is registered. To keep the rule exact a cycle ahead, the
+stream controller adds the window dropped in the current cycle and the
+credit returned in the previous one, for which it keeps its own register of
+``pe_op_credit``.
 
 I/O budgets
 -----------
