@@ -1,0 +1,99 @@
+{
+  "top": "cbuf",
+  "files": [
+    "rtl/cbuf_pkg.sv",
+    "rtl/cbuf_clock_gate.sv",
+    "rtl/cbuf_sram_256x64.sv",
+    "rtl/cbuf_sram_256x32.sv",
+    "rtl/cbuf_sram_64x21.sv",
+    "rtl/cbuf_sync.sv",
+    "rtl/cbuf_reset_sync.sv",
+    "rtl/cbuf_async_fifo.sv",
+    "rtl/cbuf_index_buf.sv",
+    "rtl/cbuf_decode_lane.sv",
+    "rtl/cbuf_act_buf.sv",
+    "rtl/cbuf_decompress.sv",
+    "rtl/cbuf_compress.sv",
+    "rtl/cbuf_skip.sv",
+    "rtl/cbuf_issue.sv",
+    "rtl/cbuf_stream.sv",
+    "rtl/cbuf_cmd.sv",
+    "rtl/cbuf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "noc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "noc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cbuf_tb",
+    "files": [
+      "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/cbuf_tb_player.sv",
+      "tb/cbuf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=random1",
+      "+test=random2",
+      "+test=random3",
+      "+test=layers",
+      "+test=overflow",
+      "+test=credits",
+      "+test=review",
+      "+test=commands",
+      "+test=reset_core",
+      "+test=reset_noc",
+      "+test=reset_drain"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cbuf_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x21"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cbuf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_op_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Case Study of On-chip Memory Subsystem Design for Low-Power CNN Accelerators",
+      "EIE: Efficient Inference Engine on Compressed Deep Neural Network"
+    ]
+  }
+}
