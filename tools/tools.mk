@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# LAYOUT
+PLACE_ROUTE = laypnr -exit -no_splash -threads $(THREADS)
+
+# PICTURES
+# The router draws no picture, so the placed DEF is drawn by OpenROAD.
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
+
+# EQUIVALENCE
+EQUIVALENCE_JOB = tools/eqcheck_job.sh
+
+# Messages of the router that a report treats as a fault: an SDC object or clock that is
+# not found, an exception left with nothing to act on, and a port delay without a clock.
+PLACE_ROUTE_FAULTS = \[WARNING STA-(0138|0349|036[0-9]|047[0-9]|9736|3442)\]
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck --version 2>&1)
