@@ -1,0 +1,141 @@
+set load_db $::env(STAGE_INPUT)
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails and M9 straps with the block's supply pins. The rails are fed only where
+# an M9 strap crosses them, through via stacks. M8 stands in a ring in the core margin and
+# over the macros: over the rows it would block the stacks down to the rails of the other
+# net. The ring joins the straps of the regions that the macros part.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_ring -grid core -layers {M8 M9} -widths 0.6 -spacings 0.5 -core_offsets 1.0
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M9 STRAPS
+# Every piece of row between macros or edges gets a strap pair that lies inside it, the
+# narrowest pieces first, and so does every column of macros. Further pairs keep each
+# net's straps at most 25 um apart.
+set strap_width 1.6
+set strap_spacing 1.0
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set max_pitch 25.0
+
+set pieces [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
+  }
+}
+set by_width {}
+foreach piece [dict keys $pieces] {
+  lassign $piece from to
+  lappend by_width [list [expr {$to - $from}] $from $to]
+}
+
+set pairs {}
+foreach piece [lsort -real -index 0 $by_width] {
+  lassign $piece size from to
+  set inside 0
+  foreach x $pairs {
+    if {$x >= $from - 0.1 && $x + $pair_width <= $to + 0.1} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    lappend pairs [expr {($from + $to - $pair_width) / 2.0}]
+  }
+}
+
+set pairs [lsort -real $pairs]
+set edges [concat [expr {$core_llx - $max_pitch / 2.0}] $pairs [expr {$core_urx + $max_pitch / 2.0 - $pair_width}]]
+set spread {}
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set extra [expr {int(ceil(($right - $left) / $max_pitch)) - 1}]
+  for {set step 1} {$step <= $extra} {incr step} {
+    lappend spread [expr {$left + $step * ($right - $left) / ($extra + 1)}]
+  }
+}
+set pairs [lsort -real [concat $pairs $spread]]
+
+foreach x $pairs {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+    -pitch [expr {$core_urx - $core_llx}] -offset [expr {$x - $core_llx}] -number_of_straps 1 -snap_to_grid \
+    -extend_to_core_ring
+}
+puts "pdn: [llength $pairs] M9 strap pairs at x = [lmap x $pairs {format %.1f $x}]"
+
+# The default via arrays set V6 and V8 cuts closer than the deck allows, so every via
+# from M5 upwards takes a cut pitch of 0.114 um.
+set cut_pitch 0.114
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
+
+# MACRO GRID
+# M5 straps over each macro take its M4 supply pins up to an M8 mesh, which meets the M9
+# straps that cross the macro.
+define_pdn_grid -name macros -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width 0.96 -spacing 0.5 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $cut_pitch
+
+pdngen
+
+# KEEP-OUT
+# No supply wire or via may stand below M5 inside the keep-out.
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set keepout [$blockage getBBox]
+}
+if {$keepout eq ""} {
+  error "pdn: the floorplan has no keep-out"
+}
+set intruders 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+      }
+      if {$level < 5 && [$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] \
+          && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+        incr intruders
+      }
+    }
+  }
+}
+if {$intruders > 0} {
+  error "pdn: $intruders supply shapes below M5 in the keep-out"
+}
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
