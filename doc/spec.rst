@@ -527,3 +527,116 @@ Every PE and NoC port is registered at the boundary, so each budget holds
 only a wire and a flop, except ``noc_drain_ready``. It enables the drain
 output register in the same cycle to keep one beat a cycle, and its 612 ps
 hold a select, the clock gate enable or the register's data mux.
+
+Size
+----
+
+``ISSUE_DEPTH`` is the sizing parameter, allowed from 2 to 8. The first
+synthesis gave 23,443 cells at depth 4 and 25,116 at depth 8, against an
+estimate of about 50,000, so the depth is set to 8, the value nearest to
+the estimate. The logic is complete, so the gap is the estimate's and no
+logic is added to close it. Of the cells, 7,999 are flops.
+
+Floorplan
+---------
+
+The outline is set from the synthesized cell area at 52% utilization
+(standard cells, taps and macros over the core) and a height of 1.5 times
+the width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, after synthesis
+     - 4,138.5 um2
+   * - macros
+     - 8,673.7 um2
+   * - taps
+     - 4,654 cells
+   * - core
+     - 128.68 x 193.05 um, 52.1%
+   * - die
+     - 137.32 x 201.69 um, with a 4.32 um margin for the M8 and M9 ring
+   * - keep-out
+     - 38.61 um square at the core's northeast corner
+
+The macros stand in columns that follow the data flow from the PE array on
+the west edge to the activation buffers in the east. Their pins lie on one
+vertical edge, on M4, and every pin edge faces a channel. Macros keep
+orientation N or FN, since the layers have fixed directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - column
+     - x (um)
+     - contents
+   * - west strip
+     - 4.3 to 16.8
+     - skip unit, issue buffer, operand output and writeback input
+       registers, beside the PE pins
+   * - base column
+     - 16.8 to 25.2
+     - four base tables, FN (pins east), one per lane slice of 48 um,
+       lane 0 southmost
+   * - lane channel
+     - 25.2 to 48.1
+     - table address select and requantize-and-add of each lane; each
+       delta table stands at the channel's east side (39.6 to 45.1), N
+       (pins west), level with its base table and 14.4 um from the base
+       pins
+   * - index column
+     - 48.1 to 64.8
+     - four index banks, N (pins west, into the lane channel)
+   * - buffer A
+     - 67.8 to 84.5
+     - prefix, line_lo and line_hi stacked from y = 25.9, FN (pins east)
+   * - activation channel
+     - 84.5 to 116.3
+     - decompressor and compressor, between both buffers' pins
+   * - buffer B
+     - 116.3 to 133.0
+     - prefix, line_lo and line_hi stacked, N (pins west), ending at
+       y = 154.3 below the keep-out, which starts at y = 158.8
+   * - south band
+     - y below 25.9
+     - FIFOs, command unit and reset synchronizers, beside the NoC pins
+
+The PE pins stand on the west edge in lane order, lane 0 southmost, with
+lane ``i``'s operand and writeback bits together in its slice; the four
+handshake pins take a 2 um gap in the middle. Every other pin is on the
+south edge. The keep-out carries a placement blockage and routing
+blockages on M1 to M4, so signals cross it on M5 to M7 only. Signals route
+on M1 to M7, and M8 and M9 carry power.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under every row and M9 straps that carry the
+block's supply pins. Via stacks join the M9 straps to the rails where they
+cross. Every strip and channel between macros gets its own pair of 1.6 um
+straps lying inside it, found by query, and further pairs keep each net's
+straps at most 25 um apart, so no rail segment is fed from far away. M8
+forms a ring in the core margin, which joins the straps of the regions that
+the macro columns separate, and a mesh over each macro, which M5 straps tie
+to the macro's M4 supply pins. M8 is not run over the rows: straps there
+made the via stacks to the other net's rails unbuildable. No strap or via
+stands in the keep-out below M5. The macros are counted at 2.0 mW for each
+256x64, 1.2 mW for each 256x32 and 0.5 mW for each 64x21. Static drop must
+stay within 2% of each rail.
+
+DFT and clock gating
+--------------------
+
+Every flop but the six of the reset synchronizers is a scan flop. Sixteen
+chains are stitched by location after the first global placement, each
+within one clock domain: chains 0 and 1 on ``noc_clk`` (about 608 flops
+each) and chains 2 to 15 on ``core_clk`` (484 each). No chain ends on a
+synchronizer's first stage. ``scan_en`` has a buffer tree. Clock gates
+(``cbuf_clock_gate``, the kit's ICG with its test enable on ``scan_en``)
+cover each lane's pipeline, the decompressor and compressor stages, each
+issue-buffer entry and each FIFO entry. The memories have no test port and
+memory test is outside this block.

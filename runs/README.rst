@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the
+SS corner in ``func`` with 5% OCV (10% on the macros) and the SDC's
+uncertainty, with ideal clocks until the clock tree is built. Area is the
+placed standard-cell and macro area. A dash means that the run did not
+reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 9 9 8 9 8 21
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - 01
+     - c9fde64
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25,116 cells, 4,138.5 um2
+   * - 02
+     - 829718f
+     - placement
+     - 0 (worst +68.5)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 26,912 cells, 13,681 um2, 55.1%
+
+Records:
+
+* ``01_first_synthesis.rst``: cell count and the issue-buffer depth.
+* ``02_first_placement.rst``: the first placement at the real clock.
