@@ -12,6 +12,12 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
 # EQUIVALENCE
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
 
+# SIMULATION
+# The Makefile puts the top module after FOUR_STATE_SIM and the sources after that.
+BENCH_BUILD = verilator --binary --timing -Wno-fatal -j $(THREADS)
+FOUR_STATE_SIM = poppy sim --threads 1 --top
+BENCH_VERSIONS = $(shell verilator --version 2>&1; poppy --version 2>&1)
+
 # Messages of the router that a report treats as a fault: an SDC object or clock that is
 # not found, an exception left with nothing to act on, and a port delay without a clock.
 PLACE_ROUTE_FAULTS = \[WARNING STA-(0138|0349|036[0-9]|047[0-9]|9736|3442)\]
