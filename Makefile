@@ -3,7 +3,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow times clean FORCE
+.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow test checks check-faults ci \
+  times clean FORCE
 
 THREADS ?= 4
 BUILD ?= build/cbuf
@@ -139,6 +140,115 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 	$(TIMED) $(LOGS)/equivalence.time $(EQUIVALENCE_JOB) $(EQ_DIR) $(BUILD)/placed.v $(SYNTH_DIR)/stages > $(LOGS)/equivalence.log 2>&1 \
 	  || { tail -5 $(LOGS)/equivalence.log; exit 1; }
 	tail -1 $(LOGS)/equivalence.log > $@
+
+# BENCHES
+# The project's own testbenches, besides the sign-off bench. A run passes only when BENCH
+# PASS is among its last lines, since a two-state build prints its report after it.
+TEST_DIR = $(REPORTS)/test
+VERIF_DIR = $(BUILD)/verif
+BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv \
+  tb/models/ICGx2_ASAP7_75t_L.sv
+BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/cbuf_tb_player.sv
+BENCH_PERIOD_NS = 0.937
+
+define bench_passed
+	@tail -n 8 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; echo "$@ does not end in BENCH PASS"; exit 1; }
+endef
+
+test: $(addprefix $(TEST_DIR)/,latency.log depth_credits.log depth_workload.log xcheck.log cases.log)
+	@grep -H -e '^FIGURE' -e '^BENCH' $^
+
+# $(call bench_build,NAME,TOP)
+define bench_build
+$(STAMPS)/bench_$(1).sha: FORCE
+	$$(call stamp,$(BENCH_SOURCES) tb/$(2).sv,$(BENCH_BUILD) $$(BENCH_VERSIONS))
+
+$(VERIF_DIR)/$(1)/V$(2): $(STAMPS)/bench_$(1).sha
+	@mkdir -p $(VERIF_DIR)
+	$(BENCH_BUILD) --top-module $(2) -Mdir $(VERIF_DIR)/$(1) $(BENCH_SOURCES) tb/$(2).sv > $(VERIF_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(VERIF_DIR)/$(1).log; exit 1; }
+	touch $$@
+endef
+
+$(eval $(call bench_build,latency,cbuf_latency_tb))
+$(eval $(call bench_build,depth,cbuf_depth_tb))
+
+$(TEST_DIR)/latency.log: $(VERIF_DIR)/latency/Vcbuf_latency_tb tests/cases/latency.hex
+	@mkdir -p $(TEST_DIR)
+	$< +case=latency +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1
+	$(bench_passed)
+
+$(TEST_DIR)/depth_%.log: $(VERIF_DIR)/depth/Vcbuf_depth_tb tests/cases/%.hex
+	@mkdir -p $(TEST_DIR)
+	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1
+	$(bench_passed)
+
+# The four-state simulator shows an unknown control output that the two-state builds hide.
+$(STAMPS)/bench_xcheck.sha: FORCE
+	$(call stamp,$(BENCH_SOURCES) tb/cbuf_xcheck_tb.sv tests/cases/xcheck.hex,$(FOUR_STATE_SIM) $(BENCH_VERSIONS))
+
+$(TEST_DIR)/xcheck.log: $(STAMPS)/bench_xcheck.sha
+	@mkdir -p $(TEST_DIR)
+	$(FOUR_STATE_SIM) cbuf_xcheck_tb $(BENCH_SOURCES) tb/cbuf_xcheck_tb.sv +test=xcheck +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1
+	$(bench_passed)
+
+$(TEST_DIR)/cases.log: model/cbuf_model.py model/gen_cases.py $(wildcard tests/cases/*.hex)
+	@mkdir -p $(TEST_DIR)
+	python3 model/gen_cases.py --check > $@ 2>&1 || { cat $@; exit 1; }
+	echo "the case files match the model" >> $@
+
+# CHECKS
+# The macros, the Vt mix, the floorplan and the scan chains of the design's own outputs.
+CHECKS_DIR = $(REPORTS)/checks
+CHECK_SOURCES = scripts/check_wide_ram.py scripts/check_vt_share.py scripts/cell_counts.py scripts/check_floorplan.tcl
+CHECK_WIDE_RAM = python3 scripts/check_wide_ram.py
+CHECK_VT_SHARE = python3 scripts/check_vt_share.py --max-pct $(SLVT_LIMIT)
+CHECK_FLOORPLAN = scripts/check_floorplan.tcl $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES))
+
+checks: $(addprefix $(CHECKS_DIR)/,wide_ram_synth.txt wide_ram_placed.txt vt_share_placed.txt floorplan_floorplan.txt floorplan_placed.txt)
+	@tail -qn 1 $^
+
+# $(call check,NAME,PREREQUISITE,INPUT,COMMAND)
+define check
+$(STAMPS)/check_$(1).sha: $(2) FORCE
+	$$(call stamp,$(3) $(CHECK_SOURCES) build/kit/asap7.sha,$(4))
+
+$(CHECKS_DIR)/$(1).txt: $(STAMPS)/check_$(1).sha
+	@mkdir -p $(CHECKS_DIR)
+	$(4) $(3) > $$@ 2>&1 || { grep FAIL $$@ || tail -20 $$@; exit 1; }
+	@tail -n 1 $$@ | grep -q ': PASS' || { tail -20 $$@; echo "$(1) ends without a verdict"; exit 1; }
+endef
+
+$(eval $(call check,wide_ram_synth,$(SYNTH_NETLIST),$(SYNTH_NETLIST),$(CHECK_WIDE_RAM)))
+$(eval $(call check,wide_ram_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_WIDE_RAM)))
+$(eval $(call check,vt_share_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_VT_SHARE)))
+$(eval $(call check,floorplan_floorplan,$(BUILD)/floorplan.odb,$(BUILD)/floorplan.def,$(CHECK_FLOORPLAN) --stage floorplan --before-stitching --def))
+$(eval $(call check,floorplan_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_FLOORPLAN) --stage place --def))
+
+# FAULT CASES
+# Each check must fail, with its own message, on copies of the design's outputs that hold
+# one fault each.
+BAD_INPUTS = $(BUILD)/bad_inputs
+
+check-faults: $(CHECKS_DIR)/faults.txt
+	@cat $<
+
+$(STAMPS)/faults.sha: $(SYNTH_NETLIST) $(BUILD)/floorplan.odb $(BUILD)/placed.odb FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(BUILD)/floorplan.def $(BUILD)/placed.def tests/cases/make_bad_inputs.py \
+	  scripts/check_faults.py $(CHECK_SOURCES) build/kit/asap7.sha,$(CHECK_WIDE_RAM) $(CHECK_VT_SHARE) $(CHECK_FLOORPLAN))
+
+$(CHECKS_DIR)/faults.txt: $(STAMPS)/faults.sha
+	@mkdir -p $(CHECKS_DIR) $(LOGS)
+	rm -rf $(BAD_INPUTS)
+	python3 tests/cases/make_bad_inputs.py --netlist $(SYNTH_NETLIST) --floorplan $(BUILD)/floorplan.def \
+	  --placed $(BUILD)/placed.def --out $(BAD_INPUTS) > $(LOGS)/bad_inputs.log
+	python3 scripts/check_faults.py --jobs $(THREADS) --check wide_ram='$(CHECK_WIDE_RAM)' \
+	  --check vt_share='$(CHECK_VT_SHARE)' --check floorplan='$(CHECK_FLOORPLAN)' $(BAD_INPUTS)/cases.json > $@ \
+	  || { cat $@; exit 1; }
+
+# CI
+# The CI job starts the sign-off command's own runs itself.
+ci: test ci-flow equivalence checks check-faults
 
 # WALL TIMES
 times:

@@ -1,0 +1,537 @@
+#!/bin/sh
+# openroad passes no arguments to its script, so they travel in the environment. \
+CHECK_FLOORPLAN_ARGS=$(printf '%s\n' "$@") exec openroad -exit -no_init -no_splash "$0"
+
+set usage {usage: check_floorplan.tcl --def FILE --stage floorplan|place|cts|route|final [--lef FILE]... [--before-stitching] [--unchained PATTERN]...}
+set target_utilization 52.0
+set utilization_tolerance 2.0
+set target_aspect 1.5
+set aspect_tolerance 0.02
+set chain_count 16
+set noc_chains {0 1}
+set top_signal_level 7
+set keepout_top_level 4
+
+# ARGUMENTS
+if {[llength $::argv]} {
+  set words $::argv
+} elseif {[info exists ::env(CHECK_FLOORPLAN_ARGS)]} {
+  set words [split [string trim $::env(CHECK_FLOORPLAN_ARGS) "\n"] "\n"]
+} else {
+  set words {}
+}
+set def_file ""
+set stage ""
+set lefs {}
+set before_stitching 0
+set unchained {}
+while {[llength $words]} {
+  set words [lassign $words word]
+  switch -- $word {
+    --def { set words [lassign $words def_file] }
+    --stage { set words [lassign $words stage] }
+    --lef { set words [lassign $words lef]; lappend lefs $lef }
+    --before-stitching { set before_stitching 1 }
+    --unchained { set words [lassign $words pattern]; lappend unchained $pattern }
+    default { puts "FAIL arguments: unknown word '$word'\n$usage"; exit 2 }
+  }
+}
+if {$def_file eq "" || $stage ni {floorplan place cts route final}} {
+  puts "FAIL arguments: --def and --stage are required\n$usage"
+  exit 2
+}
+if {![llength $lefs]} {
+  set kit $::env(FLOW_HOME)/platforms/asap7/lef
+  set lefs [list $kit/asap7_tech_1x_201209.lef]
+  foreach flavour {R L SL} { lappend lefs $kit/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x21} { lappend lefs $kit/$macro.lef }
+}
+if {![llength $unchained]} {
+  set unchained {*u_core_reset* *u_noc_reset*}
+}
+
+# RESULTS
+set failures 0
+proc result {passed name text} {
+  if {$passed} {
+    puts "PASS $name: $text"
+  } else {
+    puts "FAIL $name: $text"
+    incr ::failures
+  }
+}
+
+proc listed {items {most 10}} {
+  set shown [lrange $items 0 [expr {$most - 1}]]
+  if {[llength $items] > $most} { lappend shown "and [expr {[llength $items] - $most}] more" }
+  return [join $shown ", "]
+}
+
+# READ INPUTS
+foreach lef $lefs {
+  puts "read LEF $lef"
+  if {[catch {read_lef $lef} message]} {
+    result 0 inputs "cannot read $lef: $message"
+    exit 1
+  }
+}
+puts "read DEF $def_file (stage $stage)"
+if {[catch {read_def $def_file} message] || [ord::get_db_block] eq "NULL"} {
+  result 0 inputs "cannot read $def_file: $message"
+  exit 1
+}
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc um {value} { format %.3f [expr {double($value) / $::micron}] }
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $micron}]
+set die_height [expr {double([$die dy]) / $micron}]
+set core_width [expr {double([$core dx]) / $micron}]
+set core_height [expr {double([$core dy]) / $micron}]
+if {$die_width <= 0 || $core_width <= 0} {
+  result 0 outline "the DEF has no die or core area"
+  exit 1
+}
+puts "die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
+# The aspect is taken on the core, as the utilization is. The die adds its margins to both sides.
+set aspect [expr {$core_height / $core_width}]
+result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect \
+  "core height over width [format %.3f $aspect] (die [format %.3f [expr {$die_height / $die_width}]]), target $target_aspect +- $aspect_tolerance"
+
+# UTILIZATION
+set used 0.0
+set placed_count 0
+set unplaced {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced [$inst getName]
+  } else {
+    incr placed_count
+  }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+puts "[llength [$block getInsts]] instances, $placed_count placed, [llength $unplaced] not placed"
+if {$stage eq "floorplan"} {
+  result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+    "[format %.2f $utilization]% of the core (cells, taps and macros), target $target_utilization +- $utilization_tolerance"
+} else {
+  # Scan, the clock tree and repair add cells after the floorplan, so only the lower bound holds later.
+  result [expr {$utilization >= $target_utilization - $utilization_tolerance}] utilization \
+    "[format %.2f $utilization]% of the core at stage $stage, at least [expr {$target_utilization - $utilization_tolerance}]"
+  result [expr {![llength $unplaced]}] placed "[llength $unplaced] instances not placed: [listed $unplaced]"
+}
+
+# KEEP-OUT
+proc overlaps {a b} {
+  lassign $a axlo aylo axhi ayhi
+  lassign $b bxlo bylo bxhi byhi
+  expr {$axlo < $bxhi && $bxlo < $axhi && $aylo < $byhi && $bylo < $ayhi}
+}
+
+# Area of the square that no rectangle covers, by compressed coordinates.
+proc uncovered {square rects} {
+  lassign $square sxlo sylo sxhi syhi
+  set xs [list $sxlo $sxhi]
+  set ys [list $sylo $syhi]
+  foreach rect $rects {
+    lassign $rect xlo ylo xhi yhi
+    foreach x [list $xlo $xhi] { if {$x > $sxlo && $x < $sxhi} { lappend xs $x } }
+    foreach y [list $ylo $yhi] { if {$y > $sylo && $y < $syhi} { lappend ys $y } }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set open 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs $i+1]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y0 [lindex $ys $j]
+      set y1 [lindex $ys $j+1]
+      set covered 0
+      foreach rect $rects {
+        lassign $rect xlo ylo xhi yhi
+        if {$xlo <= $x0 && $xhi >= $x1 && $ylo <= $y0 && $yhi >= $y1} { set covered 1; break }
+      }
+      if {!$covered} { set open [expr {$open + double($x1 - $x0) * ($y1 - $y0)}] }
+    }
+  }
+  return $open
+}
+
+proc box_of {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
+
+# The square is rounded inwards to the database grid.
+set side [expr {[$core dy] / 5.0}]
+set keepout [list [expr {int(ceil([$core xMax] - $side))}] [expr {int(ceil([$core yMax] - $side))}] [$core xMax] [$core yMax]]
+lassign $keepout kxlo kylo kxhi kyhi
+puts "keep-out ([um $kxlo] [um $kylo]) to ([um $kxhi] [um $kyhi]) um, side [um $side]"
+
+set inside {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {[overlaps [box_of [$inst getBBox]] $keepout]} { lappend inside "[$inst getName] ([[$inst getMaster] getName])" }
+}
+result [expr {![llength $inside]}] keepout/instances "[llength $inside] placed instances overlap the keep-out: [listed $inside]"
+
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend blockages [box_of [$blockage getBBox]] }
+}
+set open [expr {[uncovered $keepout $blockages] / $micron / $micron}]
+result [expr {$open == 0}] keepout/placement_blockage "[format %.3f $open] um2 of the keep-out lacks a hard placement blockage"
+
+set layer_rects [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL"} { dict lappend layer_rects [$layer getName] [box_of $box] }
+}
+set tech [[ord::get_db] getTech]
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level < 1 || $level > $keepout_top_level} continue
+  set name [$layer getName]
+  set rects [expr {[dict exists $layer_rects $name] ? [dict get $layer_rects $name] : {}}]
+  set open [expr {[uncovered $keepout $rects] / $micron / $micron}]
+  result [expr {$open == 0}] keepout/routing_blockage/$name "[format %.3f $open] um2 of the keep-out lacks a routing blockage on $name"
+}
+
+# PINS
+set west {}
+set south {}
+set wrong_side {}
+set high_pins {}
+set lanes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { lappend boxes $box }
+  }
+  if {![llength $boxes]} {
+    lappend wrong_side "$name (not placed)"
+    continue
+  }
+  set sides {}
+  foreach box $boxes {
+    if {[[$box getTechLayer] getRoutingLevel] > $top_signal_level} { lappend high_pins "$name on [[$box getTechLayer] getName]" }
+    if {[$box xMin] == [$die xMin]} { lappend sides west }
+    if {[$box xMax] == [$die xMax]} { lappend sides east }
+    if {[$box yMin] == [$die yMin]} { lappend sides south }
+    if {[$box yMax] == [$die yMax]} { lappend sides north }
+  }
+  set wanted [expr {[string match pe_* $name] ? "west" : "south"}]
+  if {[lsort -unique $sides] ne $wanted} {
+    lappend wrong_side "$name ([expr {[llength $sides] ? [join [lsort -unique $sides] /] : "inside"}], wanted $wanted)"
+  } else {
+    lappend $wanted $name
+  }
+  set lane -1
+  if {[regexp {^pe_op_data\[(\d+)\]$} $name -> bit]} { set lane [expr {$bit / 17}] }
+  if {[regexp {^pe_wb_data\[(\d+)\]$} $name -> bit]} { set lane [expr {$bit / 8}] }
+  if {$lane >= 0} {
+    set y [expr {([[lindex $boxes 0] yMin] + [[lindex $boxes 0] yMax]) / 2}]
+    dict lappend lanes $lane $y
+  }
+}
+puts "[llength $west] pins on the west edge, [llength $south] on the south edge"
+result [expr {![llength $wrong_side]}] pins/sides "[llength $wrong_side] pins off their edge: [listed $wrong_side]"
+result [expr {![llength $high_pins]}] pins/layers "[llength $high_pins] pins above M$top_signal_level: [listed $high_pins]"
+
+set order_faults {}
+set previous ""
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set ys [dict get $lanes $lane]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  if {$previous ne "" && $low <= [lindex $previous 1]} {
+    lappend order_faults "lane $lane starts at y [um $low], below lane [lindex $previous 0], which reaches [um [lindex $previous 1]]"
+  }
+  set previous [list $lane $high]
+}
+result [expr {[dict size $lanes] && ![llength $order_faults]}] pins/lane_order \
+  "[dict size $lanes] PE lanes on the west edge, [llength $order_faults] out of order south to north: [listed $order_faults]"
+
+# MACROS
+set macros 0
+set turned {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  if {[$inst getOrient] ni {R0 MY}} { lappend turned "[$inst getName] [$inst getOrient]" }
+}
+result [expr {$macros && ![llength $turned]}] macros/orientation "$macros macros, [llength $turned] not N or FN: [listed $turned]"
+
+# WIRES
+# Each shape as {level xlo ylo xhi yhi}. A via counts at the routing level of its lower layer and reports its upper one too.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set layer NULL
+  set point {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set point {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set next [lrange [$decoder getPoint] 0 1]
+      set half [expr {[$layer getWidth] / 2}]
+      lassign $next x1 y1
+      lassign [expr {[llength $point] ? $point : $next}] x0 y0
+      lappend shapes [list [$layer getRoutingLevel] [$layer getRoutingLevel] \
+        [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      set point $next
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      lassign $point x y
+      set box [$via getBBox]
+      lappend shapes [list [$bottom getRoutingLevel] [$top getRoutingLevel] \
+        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      set layer [expr {[$layer getName] eq [$bottom getName] ? $top : $bottom}]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # The decoder's patch offsets are not reachable from Tcl. A patch is smaller than a wire
+      # width, so it is taken as one width around its point.
+      set width [$layer getWidth]
+      lassign $point x y
+      lappend shapes [list [$layer getRoutingLevel] [$layer getRoutingLevel] \
+        [expr {$x - $width}] [expr {$y - $width}] [expr {$x + $width}] [expr {$y + $width}]]
+    }
+  }
+  return $shapes
+}
+
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set level [[$sbox getTechLayer] getRoutingLevel]
+        set levels [list $level $level]
+      }
+      lappend shapes [concat $levels [box_of $sbox]]
+    }
+  }
+  return $shapes
+}
+
+set signal_shapes 0
+set high_wires {}
+set keepout_wires {}
+foreach net [$block getNets] {
+  set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+  set shapes [special_shapes $net]
+  if {[$net getWire] ne "NULL"} { set shapes [concat $shapes [wire_shapes [$net getWire]]] }
+  if {$signal} { incr signal_shapes [llength $shapes] }
+  set high 0
+  set low 0
+  foreach shape $shapes {
+    lassign $shape bottom top
+    if {$signal && $top > $top_signal_level} { set high 1 }
+    if {$bottom <= $keepout_top_level && [overlaps [lrange $shape 2 5] $::keepout]} { set low 1 }
+  }
+  if {$high} { lappend high_wires [$net getName] }
+  if {$low} { lappend keepout_wires [$net getName] }
+}
+puts "$signal_shapes signal wire and via shapes"
+if {$stage in {route final}} {
+  result [expr {$signal_shapes > 0}] routing/present "$signal_shapes signal shapes at stage $stage"
+}
+result [expr {![llength $high_wires]}] routing/layers "[llength $high_wires] signal nets above M$top_signal_level: [listed $high_wires]"
+result [expr {![llength $keepout_wires]}] keepout/wires "[llength $keepout_wires] nets with wires or vias below M5 in the keep-out: [listed $keepout_wires]"
+
+# SCAN CHAINS
+proc is_register {master} {
+  expr {[$master findMTerm CLK] ne "NULL" && ![regexp {^(ICG|DHL|DLL)} [$master getName]]}
+}
+
+# A buffer or inverter: one signal input, one signal output, no clock.
+proc is_repeater {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![is_register $master] && ![regexp {^ICG} [$master getName]]}
+}
+
+proc signal_pin {inst io} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $io} { return $iterm }
+  }
+  return NULL
+}
+
+# Sinks of a net through buffers and inverters, as {pin ITERM} or {port BTERM}.
+proc loads {net {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 64} { return $found }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[is_repeater [$inst getMaster]]} {
+      set found [concat $found [loads [[signal_pin $inst OUTPUT] getNet] [expr {$depth + 1}]]]
+    } else {
+      lappend found [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm] }
+  }
+  return $found
+}
+
+# The input port behind a net, through buffers, inverters and clock gates; else a description of what drives it.
+proc source_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "(undriven [$net getName])" }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[regexp {^ICG} [$master getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $master]} {
+      set net [[signal_pin $inst INPUT] getNet]
+    } else {
+      return "([$inst getName] [$master getName])"
+    }
+  }
+  return "(no port within 64 cells)"
+}
+
+set registers {}
+set latches {}
+set kept_out {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(DHL|DLL)} [$master getName]]} { lappend latches [$inst getName] }
+  if {![is_register $master]} continue
+  set name [$inst getName]
+  set synchronizer 0
+  foreach pattern $unchained {
+    if {[string match $pattern $name]} { set synchronizer 1; dict lappend kept_out $pattern $name }
+  }
+  if {!$synchronizer} { lappend registers $inst }
+}
+puts "[llength $registers] registers outside the reset synchronizers"
+foreach pattern $unchained {
+  set count [expr {[dict exists $kept_out $pattern] ? [llength [dict get $kept_out $pattern]] : 0}]
+  result [expr {$count > 0}] scan/unchained "$count registers match $pattern and stay outside the chains"
+}
+
+set stitched 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} continue
+  foreach load [loads [$port getNet]] {
+    lassign $load kind object
+    if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} { set stitched 1 }
+  }
+}
+
+if {!$stitched && $before_stitching} {
+  puts "NOT CHECKED scan: no scan_in port reaches an SI pin, and --before-stitching says the chains come later"
+} elseif {!$stitched} {
+  result 0 scan/stitched "no scan_in port reaches an SI pin; give --before-stitching for a layout from before the chains"
+} else {
+  result [expr {![llength $latches]}] scan/latches "[llength $latches] latches, which this trace does not follow: [listed $latches]"
+  set chained [dict create]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set wanted_clock [expr {$chain in $noc_chains ? "noc_clk" : "core_clk"}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      result 0 scan/chain$chain "no port scan_in\[$chain\]"
+      continue
+    }
+    set faults {}
+    set clocks {}
+    set length 0
+    set net [$port getNet]
+    set visited [dict create]
+    while {1} {
+      set next {}
+      set ends {}
+      foreach load [loads $net] {
+        lassign $load kind object
+        if {$kind eq "port" && [string match scan_out* [$object getName]]} {
+          lappend ends [$object getName]
+        } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+          lappend next [$object getInst]
+        }
+      }
+      if {[llength $next] + [llength $ends] != 1} {
+        lappend faults "after $length registers the chain reaches [llength $next] SI pins and ports [listed $ends]"
+        break
+      }
+      if {[llength $ends]} {
+        if {[lindex $ends 0] ne "scan_out\[$chain\]"} { lappend faults "ends at [lindex $ends 0]" }
+        break
+      }
+      set inst [lindex $next 0]
+      if {[dict exists $visited [$inst getName]]} {
+        lappend faults "loops back to [$inst getName]"
+        break
+      }
+      dict set visited [$inst getName] 1
+      incr length
+      set name [$inst getName]
+      if {[dict exists $chained $name]} { lappend faults "$name is also in chain [dict get $chained $name]" }
+      dict set chained $name $chain
+      dict incr clocks [source_port [[$inst findITerm CLK] getNet]]
+      set enable [$inst findITerm SE]
+      if {$enable eq "NULL" || [source_port [$enable getNet]] ne "scan_en"} { lappend faults "$name has no SE pin driven from scan_en" }
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      if {[llength $outputs] != 1} {
+        lappend faults "$name has [llength $outputs] connected outputs"
+        break
+      }
+      set net [lindex $outputs 0]
+    }
+    foreach clock [dict keys $clocks] {
+      if {$clock ne $wanted_clock} { lappend faults "[dict get $clocks $clock] registers clocked from $clock" }
+    }
+    result [expr {$length > 0 && ![llength $faults]}] scan/chain$chain \
+      "scan_in\[$chain\] to scan_out\[$chain\], $length registers on $wanted_clock[expr {[llength $faults] ? ": [listed $faults 5]" : ""}]"
+  }
+  set outside {}
+  foreach inst $registers {
+    if {![dict exists $chained [$inst getName]]} { lappend outside "[$inst getName] ([[$inst getMaster] getName])" }
+  }
+  result [expr {![llength $outside]}] scan/coverage "[dict size $chained] registers in chains, [llength $outside] outside: [listed $outside]"
+}
+
+# SUMMARY
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures failed) on $def_file"
+  exit 1
+}
+puts "check_floorplan: PASS on $def_file"
+exit 0

@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+SECTION = re.compile(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) (\d+) ;\n(.*?)^END \1\n", re.M | re.S)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+ROW = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", re.M)
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+SLVT_SHARE = 40.0               # percent of the logic cells after the swap
+WIDER_SITES = 60                # west edge of the core, inside the die margin
+GROWTH = 1.05                   # of the core width and height
+BROKEN_CHAIN = 5
+SPLICED_CHAIN = 2
+
+
+class Def:
+
+    def __init__(self, text):
+        self.pieces = []        # plain text, or the name of a section as a one-element tuple
+        self.sections = {}
+        position = 0
+        for match in SECTION.finditer(text):
+            self.pieces += [text[position:match.start()], (match.group(1),)]
+            statements = [part for part in re.split(r"(?m)^(?=\s*- )", match.group(3)) if part.strip()]
+            if len(statements) != int(match.group(2)):
+                raise ValueError(f"{match.group(1)} says {match.group(2)}, found {len(statements)}")
+            self.sections[match.group(1)] = statements
+            position = match.end()
+        self.pieces.append(text[position:])
+        self.index = {name: {statement.split()[1]: number for number, statement in enumerate(statements)}
+                      for name, statements in self.sections.items() if name in ("COMPONENTS", "PINS", "NETS")}
+
+    def copy(self):
+        other = Def.__new__(Def)
+        other.pieces = list(self.pieces)
+        other.sections = {name: list(statements) for name, statements in self.sections.items()}
+        other.index = self.index
+        return other
+
+    @property
+    def head(self):
+        return self.pieces[0]
+
+    @head.setter
+    def head(self, text):
+        self.pieces[0] = text
+
+    def get(self, section, name):
+        return self.sections[section][self.index[section][name]]
+
+    def put(self, section, name, statement):
+        self.sections[section][self.index[section][name]] = statement
+
+    def text(self):
+        parts = []
+        for piece in self.pieces:
+            if isinstance(piece, tuple):
+                statements = self.sections[piece[0]]
+                parts.append(f"{piece[0]} {len(statements)} ;\n{''.join(statements)}END {piece[0]}\n")
+            else:
+                parts.append(piece)
+        return "".join(parts)
+
+
+# DESIGN FACTS
+def keepout(layout):
+    for statement in layout.sections["BLOCKAGES"]:
+        match = re.search(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if match:
+            return [int(value) for value in match.groups()]
+    raise ValueError("no placement blockage")
+
+
+def rows(layout):
+    found = [(name, site, int(x), int(y), orient, int(count), int(step))
+             for name, site, x, y, orient, count, step in ROW.findall(layout.head)]
+    if not found:
+        raise ValueError("no ROW statements")
+    return found
+
+
+def core(layout):
+    found = rows(layout)
+    height = min(abs(b[3] - a[3]) for a, b in zip(found, found[1:]) if b[3] != a[3])
+    return (min(row[2] for row in found), min(row[3] for row in found),
+            max(row[2] + row[5] * row[6] for row in found), max(row[3] for row in found) + height, height)
+
+
+def masters(layout):
+    return {statement.split()[1]: statement.split()[2] for statement in layout.sections["COMPONENTS"]}
+
+
+class Nets:
+
+    def __init__(self, layout):
+        self.net_of = {}
+        self.pins = {}
+        for statement in layout.sections["NETS"]:
+            name = statement.split()[1]
+            self.pins[name] = CONNECTION.findall(statement.split(" + ")[0])
+            for pin in self.pins[name]:
+                self.net_of[pin] = name
+        self.masters = masters(layout)
+
+    # The SI pins that a net reaches through buffers and inverters.
+    def scan_loads(self, net):
+        found = []
+        for instance, pin in self.pins[net]:
+            if pin == "SI":
+                found.append(instance)
+            elif pin == "A" and REPEATER.match(self.masters.get(instance, "")):
+                found += self.scan_loads(self.net_of[(instance, "Y")])
+        return found
+
+    def only(self, found, what):
+        if len(found) != 1:
+            raise ValueError(f"{what} reaches {len(found)} SI pins")
+        return found[0]
+
+    def first(self, chain):
+        return self.only(self.scan_loads(f"scan_in[{chain}]"), f"scan_in[{chain}]")
+
+    def after(self, register):
+        outputs = [self.net_of[(register, pin)] for pin in ("Q", "QN") if (register, pin) in self.net_of]
+        return self.only([load for net in outputs for load in self.scan_loads(net)], register)
+
+
+def move_pin(layout, instance, pin, source, target):
+    statement = layout.get("NETS", source)
+    pattern = re.compile(r"\s*\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)")
+    if not pattern.search(statement):
+        raise ValueError(f"{instance} {pin} is not on net {source}")
+    layout.put("NETS", source, pattern.sub("", statement, count=1))
+    statement = layout.get("NETS", target)
+    head = f"- {target} "
+    layout.put("NETS", target, statement.replace(head, f"{head}( {instance} {pin} ) ", 1))
+
+
+def add_wire(layout, net, layer, start, end):
+    statement = layout.get("NETS", net).rstrip()
+    if not statement.endswith(";"):
+        raise ValueError(f"net {net} does not end in a semicolon")
+    wire = f"+ ROUTED {layer} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )"
+    layout.put("NETS", net, f"{statement[:-1].rstrip()}\n      {wire} ;\n")
+
+
+def pin_place(statement):
+    match = re.search(r"\+ FIXED \( (-?\d+) (-?\d+) \)", statement)
+    if not match:
+        raise ValueError(f"pin not placed: {statement.split()[1]}")
+    return int(match.group(1)), int(match.group(2))
+
+
+# MEMORY CASES
+def wide_ram_netlist(netlist):
+    text, count = re.subn(r"^(\s*)fakeram_256x64(\s)", r"\1fakeram_256x128\2", netlist, count=1, flags=re.M)
+    if not count:
+        raise ValueError("no fakeram_256x64 in the netlist")
+    return text
+
+
+def wide_ram_def(placed):
+    layout = placed.copy()
+    name = next(statement.split()[1] for statement in layout.sections["COMPONENTS"] if statement.split()[2] == "fakeram_256x64")
+    layout.put("COMPONENTS", name, layout.get("COMPONENTS", name).replace(" fakeram_256x64 ", " fakeram_256x128 ", 1))
+    return layout
+
+
+# VT CASE
+def slvt_heavy(placed):
+    layout = placed.copy()
+    logic = [statement for statement in layout.sections["COMPONENTS"]
+             if re.search(r"_ASAP7_75t_(L|SL|R) ", statement) and not PHYSICAL.match(statement.split()[2])]
+    slvt = sum(1 for statement in logic if "_ASAP7_75t_SL " in statement)
+    needed = math.ceil(SLVT_SHARE / 100 * len(logic)) - slvt
+    for statement in logic:
+        if needed <= 0:
+            break
+        name = statement.split()[1]
+        if statement.split()[2].endswith("_ASAP7_75t_L"):
+            layout.put("COMPONENTS", name, statement.replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ", 1))
+            needed -= 1
+    return layout
+
+
+# PIN CASES
+def pin_south(floorplan):
+    layout = floorplan.copy()
+    signal = [statement for statement in layout.sections["PINS"] if "+ USE SIGNAL" in statement]
+    edge = min(pin_place(statement)[1] for statement in signal)
+    south = sorted((pin_place(statement)[0], statement) for statement in signal if pin_place(statement)[1] == edge)
+    xs = [x for x, _ in south]
+
+    # free spot on the pitch of the south pins
+    pitch = math.gcd(*[b - a for a, b in zip(xs, xs[1:])])
+    gap, left = max((b - a, a) for a, b in zip(xs, xs[1:]))
+    x = left + gap // 2 // pitch * pitch
+    template = south[0][1]
+    port = re.sub(r"\+ FIXED \( -?\d+ ", f"+ FIXED ( {x} ", template[template.index("+ PORT"):])
+    statement = layout.get("PINS", "pe_op_valid")
+    layout.put("PINS", "pe_op_valid", statement[:statement.index("+ PORT")] + port)
+    return layout
+
+
+def pin_m8(floorplan):
+    layout = floorplan.copy()
+    statement = layout.get("PINS", "noc_drain_ready")
+    layout.put("PINS", "noc_drain_ready", re.sub(r"\+ LAYER M\d+ ", "+ LAYER M8 ", statement, count=1))
+    return layout
+
+
+def lane_order(floorplan):
+    layout = floorplan.copy()
+    first, second = "pe_op_data[0]", "pe_op_data[17]"
+    places = [re.search(r"\+ FIXED \(.*?\) \S+", layout.get("PINS", name)).group(0) for name in (first, second)]
+    layout.put("PINS", first, layout.get("PINS", first).replace(places[0], places[1]))
+    layout.put("PINS", second, layout.get("PINS", second).replace(places[1], places[0]))
+    return layout
+
+
+# MACRO CASE
+def macro_r180(floorplan):
+    layout = floorplan.copy()
+    name = next(statement.split()[1] for statement in layout.sections["COMPONENTS"]
+                if statement.split()[2].startswith("fakeram") and re.search(r"\) N ;", statement))
+    layout.put("COMPONENTS", name, re.sub(r"\) N ;", ") S ;", layout.get("COMPONENTS", name)))
+    return layout
+
+
+# KEEP-OUT CASES
+def blockages_removed(floorplan, pattern):
+    layout = floorplan.copy()
+    kept = [statement for statement in layout.sections["BLOCKAGES"] if not re.search(pattern, statement)]
+    if len(kept) == len(layout.sections["BLOCKAGES"]):
+        raise ValueError(f"no blockage matches {pattern}")
+    layout.sections["BLOCKAGES"] = kept
+    return layout
+
+
+def keepout_placement_open(floorplan):
+    return blockages_removed(floorplan, r"- PLACEMENT ")
+
+
+def keepout_routing_open(floorplan):
+    return blockages_removed(floorplan, r"- LAYER M[1-4] ")
+
+
+def cell_in_keepout(placed):
+    layout = placed.copy()
+    left, bottom, _, _ = keepout(layout)
+    found = rows(layout)
+    x, y = left + 10 * found[0][6], bottom + 2 * core(layout)[4]
+    orient = next(row[4] for row in found if row[3] == y)
+    name = next(statement.split()[1] for statement in layout.sections["COMPONENTS"]
+                if statement.split()[2].startswith("BUFx2_") and "+ PLACED" in statement)
+    statement = re.sub(r"\+ PLACED \( -?\d+ -?\d+ \) \S+", f"+ PLACED ( {x} {y} ) {orient}", layout.get("COMPONENTS", name))
+    layout.put("COMPONENTS", name, statement)
+    return layout
+
+
+# OUTLINE CASES
+# The keep-out is measured from the north-east corner, so only the west edge moves.
+def core_wider(floorplan):
+    layout = floorplan.copy()
+    west = core(layout)[0]
+    moved = 0
+
+    def widen(match):
+        nonlocal moved
+        name, site, x, y, orient, count, step = match.groups()
+        if int(x) != west:
+            return match.group(0)
+        moved += 1
+        return f"ROW {name} {site} {int(x) - WIDER_SITES * int(step)} {y} {orient} DO {int(count) + WIDER_SITES} BY 1 STEP {step} 0 ;"
+
+    layout.head = ROW.sub(widen, layout.head)
+    if west - WIDER_SITES * rows(floorplan)[0][6] < 0 or not moved:
+        raise ValueError("the core cannot be widened inside the die")
+    return layout
+
+
+# The keep-out follows the north-east corner out of its blockages, so its checks fail as well.
+def core_larger(floorplan):
+    layout = floorplan.copy()
+    west, south, east, north, height = core(layout)
+    site = rows(layout)[0][6]
+    width = round((east - west) * GROWTH / site) * site
+    top = south + round((north - south) * GROWTH / height) * height
+    site_name = rows(layout)[0][1]
+    row = f"ROW ROW_larger {site_name} {west} {top - height} N DO {width // site} BY 1 STEP {site} 0 ;\n"
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;$", layout.head, flags=re.M)
+    if not die:
+        raise ValueError("DIEAREA is not a rectangle from the origin")
+    grown = f"DIEAREA ( 0 0 ) ( {int(die.group(1)) + west + width - east} {int(die.group(2)) + top - north} ) ;"
+    layout.head = layout.head.replace(die.group(0), grown)
+    last = list(ROW.finditer(layout.head))[-1]
+    layout.head = layout.head[:last.end() + 1] + row + layout.head[last.end() + 1:]
+    return layout
+
+
+# SCAN CASES
+def chain_broken(placed):
+    layout = placed.copy()
+    nets = Nets(layout)
+    register = nets.after(nets.first(BROKEN_CHAIN))
+    move_pin(layout, register, "SI", nets.net_of[(register, "SI")], "pe_wb_data[0]")
+    return layout
+
+
+# The first register of NoC chain 0 leaves it and goes ahead of the first register of a core chain.
+def chain_noc_register(placed):
+    layout = placed.copy()
+    nets = Nets(layout)
+    spliced = nets.first(0)
+    following = nets.after(spliced)
+    core_first = nets.first(SPLICED_CHAIN)
+    chain_in = nets.net_of[(spliced, "SI")]
+    spliced_out = nets.net_of[(following, "SI")]
+    core_in = nets.net_of[(core_first, "SI")]
+    move_pin(layout, following, "SI", spliced_out, chain_in)
+    move_pin(layout, spliced, "SI", chain_in, core_in)
+    move_pin(layout, core_first, "SI", core_in, spliced_out)
+    return layout
+
+
+# ROUTING CASES
+# No routed DEF exists yet, so the placed DEF with one wire added is checked at the route stage.
+def wire_in_keepout(placed):
+    layout = placed.copy()
+    left, bottom, _, _ = keepout(layout)
+    add_wire(layout, "scan_en", "M2", (left + 1000, bottom + 1000), (left + 3000, "*"))
+    return layout
+
+
+def signal_on_m8(placed):
+    layout = placed.copy()
+    west, south, east, north, _ = core(layout)
+    middle = ((west + east) // 2, (south + north) // 2)
+    add_wire(layout, "noc_drain_ready", "M8", middle, (middle[0] + 4000, "*"))
+    return layout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copies of the design's outputs, each with one fault, for the checks to fail on.")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF, before the scan chains")
+    parser.add_argument("--placed", required=True, help="placed DEF, with the scan chains")
+    parser.add_argument("--out", required=True, help="folder for the bad inputs and cases.json")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    netlist = Path(args.netlist).read_text()
+    floorplan = Def(Path(args.floorplan).read_text())
+    placed = Def(Path(args.placed).read_text())
+
+    floorplan_stage = ["--stage", "floorplan", "--before-stitching"]
+    cases = [
+        ("wide_ram_netlist", "wide_ram", netlist, wide_ram_netlist, [], ["FAIL withdrawn macro fakeram_256x128"]),
+        ("wide_ram_def", "wide_ram", placed, wide_ram_def, [], ["FAIL withdrawn macro fakeram_256x128"]),
+        ("slvt_heavy", "vt_share", placed, slvt_heavy, [], ["FAIL SLVT share"]),
+        ("pin_south", "floorplan", floorplan, pin_south, floorplan_stage, ["FAIL pins/sides"]),
+        ("pin_m8", "floorplan", floorplan, pin_m8, floorplan_stage, ["FAIL pins/layers"]),
+        ("lane_order", "floorplan", floorplan, lane_order, floorplan_stage, ["FAIL pins/lane_order"]),
+        ("macro_r180", "floorplan", floorplan, macro_r180, floorplan_stage, ["FAIL macros/orientation"]),
+        ("keepout_placement_open", "floorplan", floorplan, keepout_placement_open, floorplan_stage,
+         ["FAIL keepout/placement_blockage"]),
+        ("keepout_routing_open", "floorplan", floorplan, keepout_routing_open, floorplan_stage,
+         [f"FAIL keepout/routing_blockage/M{level}" for level in range(1, 5)]),
+        ("core_wider", "floorplan", floorplan, core_wider, floorplan_stage, ["FAIL aspect"]),
+        ("core_larger", "floorplan", floorplan, core_larger, floorplan_stage, ["FAIL utilization"]),
+        # the floorplan DEF itself, checked as if the chains were due
+        ("unstitched", "floorplan", floorplan, None, ["--stage", "place"], ["FAIL scan/stitched"]),
+        ("cell_in_keepout", "floorplan", placed, cell_in_keepout, ["--stage", "place"], ["FAIL keepout/instances"]),
+        ("chain_broken", "floorplan", placed, chain_broken, ["--stage", "place"],
+         [f"FAIL scan/chain{BROKEN_CHAIN}", "FAIL scan/coverage"]),
+        ("chain_noc_register", "floorplan", placed, chain_noc_register, ["--stage", "place"],
+         [f"FAIL scan/chain{SPLICED_CHAIN}"]),
+        ("wire_in_keepout", "floorplan", placed, wire_in_keepout, ["--stage", "route"], ["FAIL keepout/wires"]),
+        ("signal_on_m8", "floorplan", placed, signal_on_m8, ["--stage", "route"], ["FAIL routing/layers"]),
+    ]
+
+    manifest = []
+    for name, check, source, perturb, options, expected in cases:
+        if perturb is None:
+            path = Path(args.floorplan)
+        elif source is netlist:
+            path = out / f"{name}.v"
+            text = perturb(source)
+            path.write_text(f"// Written by tests/cases/make_bad_inputs.py ({name}) from {args.netlist}\n{text}")
+        else:
+            path = out / f"{name}.def"
+            origin = args.floorplan if source is floorplan else args.placed
+            path.write_text(f"# Written by tests/cases/make_bad_inputs.py ({name}) from {origin}\n{perturb(source).text()}")
+        arguments = ["--def", str(path)] + options if check == "floorplan" else [str(path)]
+        manifest.append({"case": name, "check": check, "arguments": arguments, "expected": expected})
+        print(f"{name}: {path}")
+
+    (out / "cases.json").write_text(json.dumps(manifest, indent=1) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
