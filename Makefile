@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow test checks check-faults ci \
+.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow test checks check-faults ci signoff-ci scan-shift \
   times clean FORCE
 
 THREADS ?= 4
@@ -197,6 +197,42 @@ $(TEST_DIR)/cases.log: model/cbuf_model.py model/gen_cases.py $(wildcard tests/c
 	python3 model/gen_cases.py --check > $@ 2>&1 || { cat $@; exit 1; }
 	echo "the case files match the model" >> $@
 
+# SCAN SHIFT
+# The stitched netlist in shift mode, with cell models made from the Liberty files, and a
+# copy of it in which chain 5 skips its last flop but one, which the bench must fail.
+SCAN_CHAINS = $(REPORTS)/scan_chains.txt
+SCAN_SOURCES = scripts/scan_shift_bench.py scripts/cell_counts.py tb/cbuf_scan_shift_tb.sv \
+  tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv
+SCAN_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv
+BROKEN_CHAIN = 5
+
+scan-shift: $(TEST_DIR)/scan_shift_placed.log $(TEST_DIR)/scan_shift_broken.log
+	@grep -H -e '^BENCH' -e 'chains pass' $^
+
+# $(call scan_shift,NAME,NETLIST,PREREQUISITE)
+define scan_shift
+$(STAMPS)/scan_shift_$(1).sha: $(3) FORCE
+	$$(call stamp,$(2) $(SCAN_CHAINS) $(SCAN_SOURCES) build/kit/asap7.sha,$(FOUR_STATE_SIM) $$(BENCH_VERSIONS))
+
+$(TEST_DIR)/scan_shift_$(1).log: $(STAMPS)/scan_shift_$(1).sha
+	@mkdir -p $(TEST_DIR)
+	python3 scripts/scan_shift_bench.py --netlist $(2) --chains $(SCAN_CHAINS) --out $(VERIF_DIR)/scan_$(1) \
+	  $(LIB_FILES_SS) > $$@ 2>&1 || { cat $$@; exit 1; }
+	$(FOUR_STATE_SIM) cbuf_scan_shift_tb $(VERIF_DIR)/scan_$(1)/cells.sv $(SCAN_MODELS) $(2) tb/cbuf_scan_shift_tb.sv \
+	  +chains=$(VERIF_DIR)/scan_$(1)/chains.txt >> $$@ 2>&1
+	$$(bench_passed)
+endef
+
+$(eval $(call scan_shift,placed,$(BUILD)/placed.v,$(BUILD)/placed.odb))
+
+$(TEST_DIR)/scan_shift_broken.log: $(TEST_DIR)/scan_shift_placed.log tests/cases/break_scan_chain.py
+	python3 tests/cases/break_scan_chain.py --netlist $(BUILD)/placed.v --chains $(SCAN_CHAINS) \
+	  --chain $(BROKEN_CHAIN) --out $(VERIF_DIR)/scan_broken/cbuf_broken.v > $@ 2>&1 || { cat $@; exit 1; }
+	$(FOUR_STATE_SIM) cbuf_scan_shift_tb $(VERIF_DIR)/scan_placed/cells.sv $(SCAN_MODELS) $(VERIF_DIR)/scan_broken/cbuf_broken.v \
+	  tb/cbuf_scan_shift_tb.sv +chains=$(VERIF_DIR)/scan_placed/chains.txt >> $@ 2>&1
+	@tail -n 8 $@ | grep -qx 'BENCH FAIL' && grep -q '^chain *$(BROKEN_CHAIN) .*: FAIL$$' $@ && grep -q '^15 of 16 chains pass' $@ \
+	  || { tail -20 $@; echo "the scan shift bench does not fail chain $(BROKEN_CHAIN) alone"; rm -f $@; exit 1; }
+
 # CHECKS
 # The macros, the Vt mix, the floorplan and the scan chains of the design's own outputs.
 CHECKS_DIR = $(REPORTS)/checks
@@ -247,8 +283,16 @@ $(CHECKS_DIR)/faults.txt: $(STAMPS)/faults.sha
 	  || { cat $@; exit 1; }
 
 # CI
-# The CI job starts the sign-off command's own runs itself.
-ci: test ci-flow equivalence checks check-faults
+ci: test ci-flow equivalence checks check-faults scan-shift
+
+# SIGN-OFF IN CI
+# The sign-off command's function checks on the sources, then its early checks of the
+# constraints and taps on the placed DEF. Each run empties its own folder.
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+
+signoff-ci: $(BUILD)/placed.odb
+	signoff run signoff/cbuf.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/cbuf.toml --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
 
 # WALL TIMES
 times:

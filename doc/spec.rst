@@ -640,3 +640,10 @@ synchronizer's first stage. ``scan_en`` has a buffer tree. Clock gates
 cover each lane's pipeline, the decompressor and compressor stages, each
 issue-buffer entry and each FIFO entry. The memories have no test port and
 memory test is outside this block.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both resets are held
+high. The ASAP7 scan flop has only the inverted output ``QN``, so each
+``scan_out`` bit follows its ``scan_in`` bit after exactly the chain's length
+in cycles, inverted when that length is odd. The shift testbench
+(``tb/cbuf_scan_shift_tb.sv``) checks this for all 16 chains of the stitched
+netlist against the lengths in ``scan_chains.txt``.
