@@ -606,6 +606,11 @@ pulse of one cycle is enough.
 * The NoC side was not reset. If a packet was being received, the rest of
   its beats are accepted and discarded, and the next header is taken as a
   packet again.
+* A fill beat taken at the first ``noc_clk`` edge after ``core_rst_n`` is
+  asserted, where ``noc_fill_ready`` was still high, counts as taken after
+  the reset. A header taken there starts a packet that is executed once the
+  core leaves reset. A payload beat taken there is discarded with the rest
+  of its packet.
 
 ``noc_rst_n`` alone:
 

@@ -421,6 +421,7 @@ class Scenario:
     BUSY_STATUS = 1                   # drain: a status word read while the block may be busy
     GATED = 1                         # writeback: offered after every window before it
     LAST_WRITEBACK = 2                # writeback: the last one that its output was opened for
+    RESET_ON_BEAT = 1                 # core reset: falls while the next fill beat is offered
 
     def __init__(self):
         self.model = CbufModel()
@@ -575,10 +576,12 @@ class Scenario:
 
     # RESETS
 
-    def core_reset(self, cut=None, taken=0, op_mark=None, wb_mark=None, drain_mark=None):
+    def core_reset(self, cut=None, taken=0, op_mark=None, wb_mark=None, drain_mark=None, beat_delay_ps=None):
         """Pulse core_rst_n once the marked window, writeback and drain beat (or drain hold) have been reached,
         after taken beats of the packet cut; the rest of cut follows the reset and must be discarded. Drain beats
-        of a response from the mark on may be taken before the reset acts, and none may appear after it."""
+        of a response from the mark on may be taken before the reset acts, and none may appear after it. With
+        beat_delay_ps, the next fill beat is offered first and core_rst_n falls that many picoseconds after the
+        preceding NoC edge, so the beat is taken at the first NoC edge of the reset and counts as taken after it."""
         cut = cut or []
         for beat in cut[:taken]:
             self._emit("fill", beat)
@@ -589,7 +592,11 @@ class Scenario:
             marks["wb"] = wb_mark
         if drain_mark is not None:
             marks["drain"] = drain_mark
-        self._emit("reset_core", marks=marks)
+        if beat_delay_ps is None:
+            self._emit("reset_core", marks=marks)
+        else:
+            self._emit("reset_core", beat_delay_ps, self.RESET_ON_BEAT, marks,
+                       note=f"core reset {beat_delay_ps} ps after a NoC edge, on the next fill beat")
         model = self.model
         if model.output is not None:
             model.buffers[model.output.buffer].forget()

@@ -733,7 +733,56 @@ def case_commands():
     host.read_lines(0, 0, 2)
     host.read_prefix(0, 0, 2)
     host.read_status()
+
+    # RUN RANGE, ONE ROW PAST 1024 AND THEN EXACTLY AT IT
+    host.write_index(320, random_index_rows(rng, 384, range(16), range(8)))
+    scenario.wait_idle()
+    for base, windows, passes in [(700, 13, 25), (768, 1, 257), (640, 7, 55), (900, 5, 25), (1000, 5, 5)]:
+        host.run(1, windows, passes, base)
+        host.read_status(clear=True)
+    for base, windows, passes in [(700, 12, 27), (768, 16, 16), (640, 16, 24), (900, 4, 31), (1000, 8, 3)]:
+        host.run(1, windows, passes, base)
+    scenario.wait_idle()
+    host.read_status()
+
+    # DICTIONARY CONSTANTS AND SIGNED ENTRIES
+    dictionaries = [
+        [(CONSTANT, 0x5A), (CONSTANT, 0xC3), (CONSTANT, 0x96)],
+        [(CONSTANT, 0xA5), (CONSTANT, 0x3C), (CONSTANT, 0x69)],
+        [(SIGNED4, 0), (CONSTANT, 0x81), (UNSIGNED4, 0)],
+        [(ZERO, 0), (SIGNED4, 0), (CONSTANT, 0x7E)],
+        [(UNSIGNED4, 0), (HIGH4, 0), (SIGNED4, 0)],
+    ]
+    for number, dictionary in enumerate(dictionaries):
+        buffer = number % 2
+        windows = dictionary_windows(rng, dictionary)
+        host.set_dict(buffer, dictionary)
+        host.open_output(buffer, len(windows))
+        for values in windows:
+            scenario.writeback(values)
+        scenario.wait_idle()
+        host.read_prefix(buffer, 0, (len(windows) + 1) // 2)
+        host.read_lines(buffer, 0, lines_used(scenario))
+        host.run(buffer, len(windows), 1, 0)
+    scenario.wait_idle()
+    host.read_status()
     return case
+
+
+def dictionary_windows(rng, dictionary):
+    """Windows that hit every constant and signed entry of a dictionary in every lane, and values one bit away
+    from each constant."""
+    windows = []
+    for kind, constant in dictionary:
+        if kind == CONSTANT:
+            for parity in range(2):
+                windows.append([constant if lane % 2 == parity else constant ^ 1 << lane // 2 for lane in range(16)])
+        elif kind == SIGNED4:
+            windows.append([-1 - lane % 8 for lane in range(16)])
+            windows.append([-8 + (lane + 3) % 8 for lane in range(16)])
+            windows.append([[-9, 8, 7, -8, 15, -16, 16, 0][lane % 8] for lane in range(16)])
+    windows += [random_window(rng, nonzero=False) for _ in range(2)]
+    return [[signed8(value) for value in values] for values in windows]
 
 
 def case_reset_core():
@@ -778,6 +827,24 @@ def case_reset_core():
     host.set_dict(0, dict_a)
     host.run(0, 30, 1, 120)
     host.read_lines(0, 0, 8)
+    scenario.wait_idle()
+
+    # CORE RESETS THAT FALL WHILE A BEAT IS AT THE FILL PORT, ACROSS THE NOC CYCLE
+    for number, delay in enumerate(range(60, 1200, 140)):
+        choice = number % 3
+        if choice == 0:
+            scenario.core_reset(beat_delay_ps=delay)
+            scenario.packet([header(READ_STATUS, 0, 0xB00 + number)], note="READ_STATUS taken at the reset")
+        elif choice == 1:
+            scenario.core_reset(beat_delay_ps=delay)
+            host.write_lines(1, 100 + 2 * number, [rng.getrandbits(128) for _ in range(2)])
+            host.read_lines(1, 100 + 2 * number, 2)
+        else:
+            cut = [header(WRITE_LINES, 1, 150, 4)] + [header(READ_STATUS, 0, 0xC00 + beat) for beat in range(4)]
+            scenario.core_reset(cut, taken=2, beat_delay_ps=delay)
+            host.read_status()
+        host.read_prefix(1, 0, 2)
+        scenario.wait_idle()
     return case
 
 
@@ -921,6 +988,11 @@ def encode(case):
     events = scenario.events
     referenced = {target for event in events for target in event.marks.values()}
     referenced |= {event for event in case.credits if event is not None}
+    for number, event in enumerate(events):
+        if event.kind == "reset_core" and event.flags & scenario.RESET_ON_BEAT:
+            if events[number + 1].kind != "fill":
+                raise ModelError("a core reset on a beat must be followed by a fill beat")
+            referenced.add(number + 1)
 
     groups = []
     for number, event in enumerate(events):
@@ -947,7 +1019,7 @@ def encode(case):
             records.append(("op", arg, event.value & ((1 << 136) - 1), note))
             records.append(("op_high", 0, event.value >> 136, ""))
         elif event.kind in ("reset_core", "reset_noc"):
-            records.append((event.kind, 0, event.marks, note))
+            records.append((event.kind, event.flags << 16, (event.marks, event.value), note))
         else:
             records.append((event.kind, arg, event.value, note))
         if case.latency and event.kind == "wb":
@@ -961,8 +1033,8 @@ def encode(case):
     resolved = []
     for kind, arg, value, note in records:
         if kind in ("reset_core", "reset_noc"):
-            marks = value
-            value = 0
+            marks, delay = value
+            value = delay << 48
             if "op" in marks:
                 value |= (position[marks["op"]] + 2) << 0
             if "wb" in marks:
