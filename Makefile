@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow test checks check-faults ci signoff-ci scan-shift \
+.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow test checks check-faults ci signoff-ci scan-shift checks-final scan-shift-final \
   times clean FORCE
 
 THREADS ?= 4
@@ -293,6 +293,25 @@ SIGNOFF_CI_CHECKS = lock,design,bench,mutants
 signoff-ci: $(BUILD)/placed.odb
 	signoff run signoff/cbuf.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	signoff run signoff/cbuf.toml --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
+
+# BACK END
+include flow/backend.mk
+
+# OWN SIGN-OFF CHECKS
+# What the sign-off command does not measure, run on the final layout after it: the own
+# benches, the macros, the Vt mix, the floorplan and layers, and a shift through every chain.
+$(eval $(call check,wide_ram_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_WIDE_RAM)))
+$(eval $(call check,vt_share_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_VT_SHARE)))
+$(eval $(call check,floorplan_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_FLOORPLAN) --stage final --def))
+$(eval $(call scan_shift,final,$(BUILD)/final.v,$(BUILD)/final.odb))
+
+checks-final: $(addprefix $(CHECKS_DIR)/,wide_ram_final.txt vt_share_final.txt floorplan_final.txt)
+	@tail -qn 1 $^
+
+scan-shift-final: $(TEST_DIR)/scan_shift_final.log
+	@grep -H -e '^BENCH' -e 'chains pass' $^
+
+OWN_SIGNOFF_CHECKS = $(MAKE) test checks-final scan-shift-final
 
 # WALL TIMES
 times:

@@ -195,6 +195,8 @@ if {$x_act_b + $act_width > [lindex $keepout_box 0] && $stack_top > [lindex $kee
 
 # Rows are cut back from the keep-out, so that no rail, tap or via is drawn there. A row
 # whose top rail lies on the keep-out's edge is cut too, as the blockage takes that rail.
+# The cut rows end one site short of the keep-out: an M2 rail that ends right at the
+# corner of its obstruction breaks the end-of-line keep-out rule (LEF58_EOLKEEPOUT).
 set keepout_llx [expr {round([lindex $keepout_box 0] * $dbu)}]
 set keepout_lly [expr {round([lindex $keepout_box 1] * $dbu)}]
 foreach row [$block getRows] {
@@ -205,7 +207,7 @@ foreach row [$block getRows] {
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites [expr {($keepout_llx - [lindex $origin 0]) / [$site getWidth]}]
+  set sites [expr {($keepout_llx - [lindex $origin 0]) / [$site getWidth] - 1}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }

@@ -1,0 +1,134 @@
+.PHONY: cts global-route route gds views final-report final-picture final-equivalence backend signoff backend-times
+
+# CORNERS AND MODES
+# From the clock tree on, every stage times both modes at the slow and the fast corner.
+# The typical corner serves the final report and the hand-off views.
+SHIFT_SDC ?= constraints/cbuf_shift.sdc
+LIB_FILES_FF = $(subst _SS_,_FF_,$(LIB_FILES_SS))
+LIB_FILES_TT = $(subst _SS_,_TT_,$(LIB_FILES_SS))
+VIEW_CORNERS = SS TT FF
+ROUTE_THREADS = 8
+VIEWS = $(BUILD)/views
+export SHIFT_SDC LIB_FILES_FF LIB_FILES_TT
+
+# BACKEND STAGES
+# Like the layout stages, with both SDC files and the scene set-up in the stamp. A stage
+# given a thread count runs with it, whatever THREADS says.
+# $(call backend_stage,SCRIPT,OUTPUT,INPUT,THREADS)
+define backend_stage
+$(STAMPS)/$(2).sha: $(3) FORCE
+	$$(call stamp,$(3) flow/$(1).tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_DONT_USE) $(4))
+
+$(if $(4),$(BUILD)/$(2).odb: private THREADS = $(4))
+$(BUILD)/$(2).odb: $(STAMPS)/$(2).sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	STAGE_INPUT=$(3) STAGE_ODB=$$@ STAGE_DEF=$(BUILD)/$(2).def STAGE_NETLIST=$(BUILD)/$(2).v REPORTS=$(REPORTS) \
+	  $(TIMED) $(LOGS)/$(1).time $$(PLACE_ROUTE) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
+	  || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call backend_stage,cts,cts,$(BUILD)/placed.odb))
+$(eval $(call backend_stage,global_route,global_route,$(BUILD)/cts.odb,$(ROUTE_THREADS)))
+$(eval $(call backend_stage,route,final,$(BUILD)/global_route.odb,$(ROUTE_THREADS)))
+
+cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/global_route.odb
+route: $(BUILD)/final.odb
+
+# GDS
+# The memories have no layout in the kit, so their cells stay empty.
+GDS_FILES = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(TIMED) $(LOGS)/gds.time python3 flow/gds.py --def $(BUILD)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) --gds $(GDS_FILES) --top cbuf \
+	  --allow-empty 'fakeram.*' --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+VIEW_FILES = $(addprefix $(VIEWS)/,cbuf.gds cbuf.lef cbuf.v cbuf_func.sdc cbuf_shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cbuf_$(corner).lib $(VIEWS)/cbuf_$(corner).spef)
+MODEL_SDC = $(BUILD)/model_func.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/cbuf.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/cbuf.v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/cbuf_%.sdc: constraints/cbuf_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/cbuf.lef: $(BUILD)/final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	STAGE_INPUT=$< VIEW_LEF=$@ $(PLACE_ROUTE) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/abstract.log; exit 1; }
+
+# A timing model counts the clock port's driving cell into every arc, so the models are
+# written from the functional SDC without its set_driving_cell lines. Each corner has a
+# session of its own, since with several corners loaded every model would get the slow
+# clock-to-output times.
+$(MODEL_SDC): $(FUNC_SDC)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/cbuf_%.lib $(VIEWS)/cbuf_%.spef: $(BUILD)/final.odb $(MODEL_SDC) flow/timing_view.tcl flow/scenes.tcl
+	@mkdir -p $(VIEWS)
+	FUNC_SDC=$(MODEL_SDC) STAGE_INPUT=$(BUILD)/final.odb VIEW_CORNER=$* VIEW_LIB=$(VIEWS)/cbuf_$*.lib \
+	  VIEW_SPEF=$(VIEWS)/cbuf_$*.spef $(TIMED) $(LOGS)/timing_view_$*.time \
+	  $(PLACE_ROUTE) -log $(LOGS)/timing_view_$*.log flow/timing_view.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/timing_view_$*.log; exit 1; }
+
+# FINAL REPORT AND PICTURE
+# The report fails on negative slack in any scene, a broken slew, capacitance or fanout
+# limit, a clock pin over 60 ps at the typical corner, a port register too far from its
+# clock's mean arrival, too many SLVT cells or a port without a buffer.
+final-report: $(REPORTS)/final_summary.txt
+final-picture: $(REPORTS)/final.png
+
+$(REPORTS)/final_summary.txt: $(BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cbuf_$(corner).spef) \
+  flow/final_report.tcl flow/scenes.tcl
+	STAGE_INPUT=$(BUILD)/final.odb VIEWS=$(VIEWS) REPORTS=$(REPORTS) SLVT_LIMIT=$(SLVT_LIMIT) \
+	  $(TIMED) $(LOGS)/final_report.time $(PLACE_ROUTE) -log $(LOGS)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -30 $(LOGS)/final_report.log; exit 1; }
+	@if grep -E '$(PLACE_ROUTE_FAULTS)' $(LOGS)/final_report.log; then \
+	  echo "the constraints name objects or clocks that the design lacks"; rm -f $@; exit 1; fi
+
+$(REPORTS)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+
+# EQUIVALENCE OF THE FINAL NETLIST
+FINAL_EQ_DIR = $(BUILD)/equivalence_final
+
+final-equivalence: $(FINAL_EQ_DIR)/verdict.txt
+
+$(STAMPS)/final_equivalence.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.v $(RTL_FILES) $(EQUIVALENCE_JOB))
+
+$(FINAL_EQ_DIR)/verdict.txt: $(STAMPS)/final_equivalence.sha
+	$(TIMED) $(LOGS)/final_equivalence.time $(EQUIVALENCE_JOB) $(FINAL_EQ_DIR) $(BUILD)/final.v $(SYNTH_DIR)/stages \
+	  > $(LOGS)/final_equivalence.log 2>&1 || { tail -5 $(LOGS)/final_equivalence.log; exit 1; }
+	tail -1 $(LOGS)/final_equivalence.log > $@
+
+backend: $(BUILD)/final.gds views final-report final-picture final-equivalence
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own sign-off scripts.
+# OWN_SIGNOFF_CHECKS holds their commands, separated by semicolons. They run even where
+# sign-off fails, and the target fails if either does.
+OWN_SIGNOFF_CHECKS ?=
+
+signoff: backend
+	status=0; signoff run signoff/cbuf.toml -j 8 || status=$$?; \
+	$(if $(strip $(OWN_SIGNOFF_CHECKS)),$(OWN_SIGNOFF_CHECKS);) exit $$status
+
+# WALL TIMES
+backend-times:
+	@for step in cts global_route route gds timing_view_SS timing_view_TT timing_view_FF final_report final_equivalence; do \
+	  [ -f $(LOGS)/$$step.time ] && printf '%-16s %8s s\n' $$step "$$(tail -1 $(LOGS)/$$step.time)"; done; true
