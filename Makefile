@@ -288,7 +288,7 @@ ci: test ci-flow equivalence checks check-faults scan-shift
 # SIGN-OFF IN CI
 # The sign-off command's function checks on the sources, then its early checks of the
 # constraints and taps on the placed DEF. Each run empties its own folder.
-SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 signoff-ci: $(BUILD)/placed.odb
 	signoff run signoff/cbuf.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci

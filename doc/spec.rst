@@ -528,6 +528,15 @@ only a wire and a flop, except ``noc_drain_ready``. It enables the drain
 output register in the same cycle to keep one beat a cycle, and its 612 ps
 hold a select, the clock gate enable or the register's data mux.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c9fde64, after the first whole sign-off run
+(run 03) called for no RTL change: the bench, gate-level simulation,
+equivalence, coverage (90% of lines and branches) and mutation checks all
+pass on it. From here on an RTL change needs a reason from a report, a
+review or a failing test, recorded in ``runs/``.
+
 Size
 ----
 

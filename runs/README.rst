@@ -38,8 +38,18 @@ reach the stage that gives the figure.
      - \-
      - \-
      - 26,912 cells, 13,681 um2, 55.1%
+   * - 03
+     - 79793a3
+     - routed, whole sign-off
+     - 0 (worst +68.5)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 1,341 (grid)
+     - 34,150 cells, 57.8%
 
 Records:
 
 * ``01_first_synthesis.rst``: cell count and the issue-buffer depth.
 * ``02_first_placement.rst``: the first placement at the real clock.
+* ``03_first_full_pass.rst``: clock tree, routing and the first whole sign-off.
