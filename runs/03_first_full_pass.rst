@@ -24,6 +24,12 @@ sign-off. Every check passed except DRC and the record file.
    ERROR record        runs/signoff.csv has no row for cbuf
    SIGNOFF FAIL cbuf (not signed off): 27 passed; failed: drc, record
 
+``make signoff`` took 24.5 minutes on 8 threads from a clean checkout and
+then ran the project's own checks of the final layout, all of which
+passed: the latency, depth and four-state benches, the scan shift through
+all 16 chains of the routed netlist, the SLVT share, the floorplan, layer
+and keep-out check, and the check for 256x128 macros.
+
 Worst paths
 -----------
 
