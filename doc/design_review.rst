@@ -115,17 +115,17 @@ project's own (``make test``).
      - Separate columns: base tables facing east, a lane channel with the
        delta tables at its east side facing west, and the index banks in
        their own column.
-     - floorplan check on the floorplan and placed design (orientation,
-       keep-out, pin sides); the first global-route congestion map is not
-       yet run
+     - floorplan check on the floorplan, placed and routed design
+       (orientation, keep-out, pin sides), and the first global route
+       (run 03: no overflow, 12.7% of the resources used)
    * - 12
      - A mesh on M8 and M9 feeds an M1 rail only where an M9 strap crosses
        it, and at a 40 um pitch the rail alone used the whole 2%.
      - serious
-     - M9 straps at most 25 um apart for each net, a strap pair over every
+     - M9 straps at most 25 um apart for each net, a strap group over every
        strip and channel, via stacks to the rails.
-     - the flow's grid check at placement (CI); sign-off's grid and ir
-       checks are not yet run
+     - the flow's grid check at placement (CI), sign-off's grid and ir
+       checks (run 03: 1.74% on VSS; run 04: 1.70%)
    * - 13
      - The outline did not give 52%.
      - minor
@@ -136,5 +136,5 @@ project's own (``make test``).
        sender decides at the same edge whether its data register advances.
      - minor
      - Stated as the one input that drives logic directly, with 612 ps.
-     - sign-off's port budget checks (``--early`` in CI), ``overflow``
-       (257 drain beats in a row)
+     - sign-off's port budget and slack checks (``--early`` in CI, run
+       03), ``overflow`` (257 drain beats in a row)

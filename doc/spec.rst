@@ -626,16 +626,20 @@ Power grid
 
 The grid has M1 and M2 rails under every row and M9 straps that carry the
 block's supply pins. Via stacks join the M9 straps to the rails where they
-cross. Every strip and channel between macros gets its own pair of 1.6 um
-straps lying inside it, found by query, and further pairs keep each net's
-straps at most 25 um apart, so no rail segment is fed from far away. M8
-forms a ring in the core margin, which joins the straps of the regions that
-the macro columns separate, and a mesh over each macro, which M5 straps tie
-to the macro's M4 supply pins. M8 is not run over the rows: straps there
-made the via stacks to the other net's rails unbuildable. No strap or via
-stands in the keep-out below M5. The macros are counted at 2.0 mW for each
-256x64, 1.2 mW for each 256x32 and 0.5 mW for each 64x21. Static drop must
-stay within 2% of each rail.
+cross. Every strip and channel between macros gets its own group of four
+0.72 um straps (VDD, VSS, VDD, VSS) lying inside it, found by query, and
+further groups keep each net's straps at most 25 um apart, so no rail
+segment is fed from far away. The straps are this narrow because a stack's
+pads on M3 to M8 take nearly the width of the strap above it, and M7 may be
+no wider than 0.64 um. M8 forms a ring in the core margin, which joins the
+straps of the regions that the macro columns separate, and a mesh of 0.96 um
+straps at a 3.0 um pitch over each macro, which M5 straps tie to the macro's
+M4 supply pins. The stacks from M5 to M8 have five rows of cuts, which keeps
+their M6 pads under the same 0.64 um limit. M8 is not run over the rows
+because straps there made the via stacks to the other net's rails
+unbuildable. No strap or via stands in the keep-out below M5. The macros are
+counted at 2.0 mW for each 256x64, 1.2 mW for each 256x32 and 0.5 mW for
+each 64x21. Static drop must stay within 2% of each rail.
 
 DFT and clock gating
 --------------------

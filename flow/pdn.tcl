@@ -24,12 +24,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M9 STRAPS
-# Every piece of row between macros or edges gets a strap pair that lies inside it, the
-# narrowest pieces first, and so does every column of macros. Further pairs keep each
-# net's straps at most 25 um apart.
-set strap_width 1.6
-set strap_spacing 1.0
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
+# Every piece of row between macros or edges gets a strap group that lies inside it, the
+# narrowest pieces first, and so does every column of macros. Further groups keep each
+# net's straps at most 25 um apart. A group holds two straps of each net, VDD first.
+# The straps are 0.72 um wide so that each via stack below them has six cuts in a row. The
+# stack's pads take nearly the strap's width, and the deck allows M7 no wider than 0.64 um.
+# Five cuts would leave a 0.48 um M5 pad, a width that the deck bars.
+set strap_width 0.72
+set strap_spacing 0.5
+set group_width [expr {4 * $strap_width + 3 * $strap_spacing}]
 set max_pitch 25.0
 
 set pieces [dict create]
@@ -49,23 +52,23 @@ foreach piece [dict keys $pieces] {
   lappend by_width [list [expr {$to - $from}] $from $to]
 }
 
-set pairs {}
+set groups {}
 foreach piece [lsort -real -index 0 $by_width] {
   lassign $piece size from to
   set inside 0
-  foreach x $pairs {
-    if {$x >= $from - 0.1 && $x + $pair_width <= $to + 0.1} {
+  foreach x $groups {
+    if {$x >= $from - 0.1 && $x + $group_width <= $to + 0.1} {
       set inside 1
       break
     }
   }
   if {!$inside} {
-    lappend pairs [expr {($from + $to - $pair_width) / 2.0}]
+    lappend groups [expr {($from + $to - $group_width) / 2.0}]
   }
 }
 
-set pairs [lsort -real $pairs]
-set edges [concat [expr {$core_llx - $max_pitch / 2.0}] $pairs [expr {$core_urx + $max_pitch / 2.0 - $pair_width}]]
+set groups [lsort -real $groups]
+set edges [concat [expr {$core_llx - $max_pitch / 2.0}] $groups [expr {$core_urx + $max_pitch / 2.0 - $group_width}]]
 set spread {}
 foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   set extra [expr {int(ceil(($right - $left) / $max_pitch)) - 1}]
@@ -73,14 +76,14 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
     lappend spread [expr {$left + $step * ($right - $left) / ($extra + 1)}]
   }
 }
-set pairs [lsort -real [concat $pairs $spread]]
+set groups [lsort -real [concat $groups $spread]]
 
-foreach x $pairs {
+foreach x $groups {
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-    -pitch [expr {$core_urx - $core_llx}] -offset [expr {$x - $core_llx}] -number_of_straps 1 -snap_to_grid \
-    -extend_to_core_ring
+    -pitch [expr {2 * ($strap_width + $strap_spacing)}] -offset [expr {$x - $core_llx}] -number_of_straps 2 \
+    -snap_to_grid -extend_to_core_ring
 }
-puts "pdn: [llength $pairs] M9 strap pairs at x = [lmap x $pairs {format %.1f $x}]"
+puts "pdn: [llength $groups] M9 strap groups at x = [lmap x $groups {format %.1f $x}]"
 
 # The default via arrays set V6 and V8 cuts closer than the deck allows, so every via
 # from M5 upwards takes a cut pitch of 0.114 um.
@@ -91,12 +94,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # MACRO GRID
 # M5 straps over each macro take its M4 supply pins up to an M8 mesh, which meets the M9
-# straps that cross the macro.
+# straps that cross the macro. The M5 to M8 stacks are held to five rows of cuts. With as
+# many rows as the M8 strap holds, the M6 pad rises over the deck's 0.64 um limit and the
+# M7 pad leaves the end cuts unenclosed. The M8 pitch is short to keep the number of cuts.
 define_pdn_grid -name macros -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid macros -layer M8 -width 0.96 -spacing 0.5 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M8 -width 0.96 -spacing 0.5 -pitch 3.0 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 5
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $cut_pitch
 
 pdngen
