@@ -47,9 +47,23 @@ reach the stage that gives the figure.
      - 0
      - 1,341 (grid)
      - 34,150 cells, 57.8%
+   * - 04
+     - cd1b9fd
+     - routed, SIGNOFF PASS
+     - 0 (worst +76.8)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 33,508 cells, 57.5%
+
+Slack of runs 03 and 04 is the sign-off command's, on extracted parasitics.
+``signoff.csv`` holds the main figures of run 04, written by the sign-off
+command's ``--record`` option, for its record check.
 
 Records:
 
 * ``01_first_synthesis.rst``: cell count and the issue-buffer depth.
 * ``02_first_placement.rst``: the first placement at the real clock.
 * ``03_first_full_pass.rst``: clock tree, routing and the first whole sign-off.
+* ``04_grid_drc.rst``: the power via stacks narrowed to clear DRC.
