@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$role eq ""} {
-    error "floorplan: macro $name ([$master getName]) has no place in the plan"
+    error "floorplan: macro $name ([$master getName]) matches no column"
   }
   dict set found $role $key $inst
 }
@@ -120,7 +120,7 @@ lassign [macro_size [dict get $found act {0 prefix}]] act_width act_height
 # COLUMNS
 # West to east: west strip, base column, lane channel (delta tables at its east side),
 # index column, gap, buffer A, decompressor and compressor channel, buffer B. The free
-# width goes to the strips and channels in the proportions of the plan. Buffer B stands
+# width goes to the strips and channels in the proportions below. Buffer B stands
 # flush with the east edge, where a strip of a few um would hold rows without taps.
 set shares {west 14.0 lane 25.6 gap 3.3 act 35.6}
 set share_sum [tcl::mathop::+ {*}[dict values $shares]]
