@@ -519,19 +519,25 @@ $(CHECKS_DIR)/memory_map_faults.txt: $(MEMORY_MAP_SOURCES) tests/cases/bad_memor
 	  || { cat $@; exit 1; }
 
 # CI
-ci: test reset-seeds ci-flow equivalence checks check-faults check-memory-map scan-shift
+ci: test reset-seeds ci-flow equivalence checks check-faults check-memory-map scan-shift eco-case eco-test
 
 # SIGN-OFF IN CI
 # The sign-off command's function checks on the sources, then its early checks of the
-# constraints and taps on the placed DEF. Each run empties its own folder.
+# constraints and taps on the placed DEF, then the function checks of ECO 1 on its patched
+# copy. Each run empties its own folder.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
+SIGNOFF_CI_ECO_CHECKS = lock,design,bench
 
-signoff-ci: $(BUILD)/placed.odb
+signoff-ci: $(BUILD)/placed.odb $(ECO_SRC)/.done
 	signoff run signoff/cbuf.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	signoff run signoff/cbuf.toml --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
+	signoff run signoff/cbuf_eco1.toml --only $(SIGNOFF_CI_ECO_CHECKS) -j $(THREADS) --out build/signoff/ci_eco1
 
 # BACK END
 include flow/backend.mk
+
+# ECO 1
+include eco/eco1.mk
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure, run on the final layout after it: the own
@@ -547,7 +553,8 @@ checks-final: $(addprefix $(CHECKS_DIR)/,wide_ram_final.txt vt_share_final.txt f
 scan-shift-final: $(TEST_DIR)/scan_shift_final.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
-OWN_SIGNOFF_CHECKS = $(MAKE) test checks-final scan-shift-final
+# After release 1.0, make signoff goes on to ECO 1: its layout, its sign-off run and its own checks.
+OWN_SIGNOFF_CHECKS = $(MAKE) test checks-final scan-shift-final; $(MAKE) eco-signoff
 
 # WALL TIMES
 times:
