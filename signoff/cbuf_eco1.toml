@@ -15,3 +15,19 @@ start = "build/cbuf/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_fill_fifo.g_framing.peer_running*"]
 reason = "the fix adds one register, which is a new sink of the NoC clock tree"
+
+# GOALS OF THE CHANGE
+# The fix needs one register and three gates, whose pins touch eight nets: four new ones,
+# the core reset as the NoC side sees it, the hold register's output, the scan enable and the
+# NoC clock leaf of the hold register. No placed cell may move.
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8
