@@ -532,6 +532,7 @@ signoff-ci: $(BUILD)/placed.odb
 
 # BACK END
 include flow/backend.mk
+include handoff.mk
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure, run on the final layout after it: the own
