@@ -560,8 +560,13 @@ The views lie under ``build/cbuf/views``.
    * - SDC, ``func`` and ``shift``
      - ``cbuf_func.sdc``, ``cbuf_shift.sdc``
      - ``views``
-     - The block's constraints, which source sign-off's helper for the mean
-       clock arrival.
+     - The block's constraints in plain SDC, which a top's timer reads alone.
+       Each port budget is a number in ps against the clock port, with the
+       latency of the register nearest the mean clock arrival on the routed
+       tree and the tree's common-path credit folded in. Every ``-max`` holds
+       at SS, and every ``-min`` at the corner that makes hold hardest (FF for
+       inputs, SS for outputs). ``make views`` compares each port's slack
+       with the block's own SDC.
 
 Scan shift is timed at the top from Liberty. Each corner has a shift-mode model,
 written in the same session and from the same SPEF as the functional model,
