@@ -535,6 +535,7 @@ signoff-ci: $(BUILD)/placed.odb $(ECO_SRC)/.done
 
 # BACK END
 include flow/backend.mk
+include handoff.mk
 
 # ECO 1
 include eco/eco1.mk
