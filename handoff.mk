@@ -58,3 +58,23 @@ handoff-sdc: $(VIEW_SDC_FILES) $(CHECKS_DIR)/view_sdc.txt $(CHECKS_DIR)/view_sdc
 	@tail -n 1 $(CHECKS_DIR)/view_sdc_faults.txt
 
 views: handoff-sdc
+
+# COMMITTED ABSTRACTS
+# The abstract and the six timing models of each release are committed under views/, and the
+# sign-off configuration of that release compares them with these copies of the built ones.
+# The copies leave out the writer's first line, which names the tool and its build.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FILES = $(HANDOFF)/cbuf.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(HANDOFF)/cbuf_$(mode)_$(corner).lib))
+
+.PHONY: handoff-views
+
+handoff-views: $(HANDOFF_FILES)
+
+$(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	sed '1{/generated-by:/d}' $< > $@.new
+	@if grep -q 'generated-by:' $@.new; then echo "$@ still names its writer"; exit 1; fi
+	mv $@.new $@
+
+views: handoff-views

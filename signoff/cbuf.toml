@@ -5,3 +5,12 @@ design = "design.json"
 synth = "build/cbuf/synth/cbuf_synth.v"
 def = "build/cbuf/final.def"
 gds = "build/cbuf/final.gds"
+
+# HAND-OFF ABSTRACTS
+[[rebuilt]]
+committed = "views/1.0/cbuf.lef"
+built = "build/cbuf/handoff/cbuf.lef"
+
+[[rebuilt]]
+committed = "views/1.0/*.lib"
+built = "build/cbuf/handoff/*.lib"

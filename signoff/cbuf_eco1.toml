@@ -7,6 +7,15 @@ synth = "build/cbuf_eco1/synth/cbuf_synth.v"
 def = "build/cbuf_eco1/final.def"
 gds = "build/cbuf_eco1/final.gds"
 
+# HAND-OFF ABSTRACTS
+[[rebuilt]]
+committed = "views/1.1/cbuf.lef"
+built = "build/cbuf_eco1/handoff/cbuf.lef"
+
+[[rebuilt]]
+committed = "views/1.1/*.lib"
+built = "build/cbuf_eco1/handoff/*.lib"
+
 # FROZEN LAYOUT
 # ECO 1 starts from the routed layout of release 1.0 and adds the fill FIFO's new register
 # with three gates beside it.
