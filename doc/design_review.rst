@@ -270,6 +270,21 @@ the jittered bench gave another (22).
        reset-seeds`` (five reset cases, seeds 1 to 40 and plain
        synchronizers), which failed ``reset_both`` with 10 seeds before
        the fix
+   * - 24
+     - Two core resets inside one hold of the fill FIFO's NoC side. The
+       first keeps a header taken at its first or second NoC edge. The
+       count of kept words was set only at the first edge of the hold, so
+       the second reset kept it, and the header was delivered after the
+       second reset with its payload stored, where the interface loses it
+       and discards the rest of its packet.
+     - serious, after release 1.0
+     - ECO 1 (release 1.1): a new core reset seen during the hold starts
+       the framing again, so the count and the discard follow the latest
+       reset.
+     - ``reset_twice`` (212 pairs, gaps of 2 to 15 ns, seeds 1 to 40 and
+       plain synchronizers) and the end of ``reset_core`` in the sign-off
+       bench. Release 1.0 fails all 41 runs of ``reset_twice`` and
+       ``reset_core`` (``make eco-case``)
 
 Reset handshake after eca8337
 -----------------------------
@@ -326,8 +341,9 @@ The reviewer found four further points:
   of a start and is held low from the next one. The register table of the
   specification's "Resets" section says so since this review.
 * The fill FIFO's count of words kept after a core reset
-  (``restart_count``) is cleared only by the NoC side's own reset, so a
-  second core reset inside the same hold could still deliver the words
-  kept after the first. The interface says that fill beats waiting at a
-  core reset are lost. No bench case covers two core resets that both
-  fall while a header is being taken. Open, listed in the README.
+  (``restart_count``) was set only at the first edge of the NoC side's
+  hold, so a second core reset inside the same hold could still deliver
+  the words kept after the first. The interface says that fill beats
+  waiting at a core reset are lost. The port is closed during the hold,
+  so the second reset can take no beat itself. ``reset_twice`` showed
+  the fault on release 1.0, and ECO 1 fixed it (row 24).

@@ -653,6 +653,11 @@ the block can execute it. The bench uses pulses of one ``core_clk`` cycle and sh
   of a packet whose header came before the reset is discarded with the rest
   of that packet. A reset that falls within a register's setup time of a
   ``noc_clk`` edge may count the next edge as the first.
+* A further core reset treats such beats like any other. Those still
+  waiting in the fill FIFO when it falls are lost, and the rest of their
+  packet is accepted and discarded. Release 1.0 delivered them after the
+  second reset when it fell before ``noc_fill_ready`` rose again. Release
+  1.1 follows this rule.
 
 ``noc_rst_n`` alone:
 

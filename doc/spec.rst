@@ -558,6 +558,17 @@ beat of this edge goes into the next entry, and the write pointer is
 cleared to the number of words kept. A payload beat of a packet that the
 reset cut is discarded with the rest of that packet.
 
+A core reset that reaches the NoC side while it still holds for an earlier
+one starts this again. The port is closed by then, so no beat is kept, and
+the words kept after the earlier reset are lost with the rest of the FIFO,
+as the interface requires of beats that wait at a core reset. The rest of
+their packet is discarded. One register (``peer_running``) holds the level
+that the NoC side saw at the last edge, so that a new reset is told apart
+from one that lasts. Release 1.0 kept the count of the first reset of such a
+pair and delivered its words after the second (``reset_twice``). Release 1.1
+corrects this by ECO 1 (``eco/``), whose RTL change is a patch on the
+release's ``rtl/``.
+
 Weight path
 -----------
 
