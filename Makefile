@@ -555,7 +555,8 @@ scan-shift-final: $(TEST_DIR)/scan_shift_final.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
 # After release 1.0, make signoff goes on to ECO 1: its layout, its sign-off run and its own checks.
-OWN_SIGNOFF_CHECKS = $(MAKE) test checks-final scan-shift-final; $(MAKE) eco-signoff
+# Each command that fails sets the status with which make signoff ends.
+OWN_SIGNOFF_CHECKS = $(MAKE) test checks-final scan-shift-final || status=1; $(MAKE) eco-signoff || status=1
 
 # WALL TIMES
 times:

@@ -1,4 +1,4 @@
-.PHONY: eco-src eco-synth eco1 eco-backend eco-case eco-test eco-checks eco-signoff
+.PHONY: eco-src eco-synth eco1 eco-backend eco-case eco-test eco-picture eco-checks eco-signoff
 
 # ECO 1 ON RELEASE 1.0
 # The fix of the fill FIFO's kept-word count and its bench case are patches on a copy of the
@@ -112,12 +112,22 @@ $(ECO_BUILD)/backend.done: $(ECO_BUILD)/final.odb eco-synth
 	$(MAKE) $(ECO_SHARED) backend
 	touch $@
 
+# PICTURE OF THE CHANGE
+# The new cells, framed, on M1 to M4 of the ECO's GDS.
+ECO_CELLS = ^(eco1_|u_fill_fifo\.g_framing\.peer_running)
+
+eco-picture: $(ECO_BUILD)/reports/eco1_cells.png
+
+$(ECO_BUILD)/reports/eco1_cells.png: $(ECO_BUILD)/backend.done eco/eco1_picture.py
+	$(LAYOUT_PYTHON) eco/eco1_picture.py --gds $(ECO_BUILD)/final.gds --def $(ECO_BUILD)/final.def \
+	  --lef $(CELL_LEF_FILES) --cells '$(ECO_CELLS)' --out $@
+
 # OWN CHECKS AND SIGN-OFF OF THE ECO
 eco-checks: $(ECO_BUILD)/backend.done
 	$(MAKE) $(ECO_SHARED) checks-final scan-shift-final
 
-eco-signoff: eco-case eco-backend
+eco-signoff: eco-case eco-backend eco-picture
 	status=0; signoff run signoff/cbuf_eco1.toml -j 8 || status=$$?; \
-	$(MAKE) eco-test eco-checks; exit $$status
+	$(MAKE) eco-test eco-checks || status=1; exit $$status
 
 endif
