@@ -16,3 +16,20 @@ cbuf,setup_slack_ns,0.050863
 cbuf,synth_cells,27398
 cbuf,timed_endpoints,39269
 cbuf,wire_length_um,338976
+cbuf_eco1,bench_cycles,985
+cbuf_eco1,bench_drain_burst,514
+cbuf_eco1,bench_op_per_kcycle,1000
+cbuf_eco1,bench_wb_per_kcycle,1000
+cbuf_eco1,cell_area_um2,5867.66
+cbuf_eco1,core_area_um2,25760.8
+cbuf_eco1,die_area_um2,28666
+cbuf_eco1,excepted_endpoints,1146
+cbuf_eco1,exceptions,14
+cbuf_eco1,hold_slack_ns,0.013174
+cbuf_eco1,max_delays_ns,0.937
+cbuf_eco1,period_ns,0.937
+cbuf_eco1,power_mw,87.7575
+cbuf_eco1,setup_slack_ns,0.050863
+cbuf_eco1,synth_cells,27460
+cbuf_eco1,timed_endpoints,39273
+cbuf_eco1,wire_length_um,338983
