@@ -83,10 +83,22 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 33,329 cells, 57.0%
+   * - 08
+     - 323e669
+     - ECO 1 on the routed layout of 1.0, SIGNOFF PASS
+     - 0 (worst +50.9)
+     - 0
+     - +13.2 (FF)
+     - \-
+     - 0
+     - 33,333 cells, 57.0%
 
-Slack of runs 03 to 07 is the sign-off command's, on extracted parasitics.
-``signoff.csv`` holds the main figures of run 06, written by the sign-off
-command's ``--record`` option, for its record check.
+Slack of runs 03 to 08 is the sign-off command's, on extracted parasitics.
+``signoff.csv`` holds the main figures of run 06 under ``cbuf`` and those
+of run 08 under ``cbuf_eco1``, written by the sign-off command's
+``--record`` option, for its record check. Run 08 routed eight nets again
+by an incremental global route, which printed no overflow figure, and a
+detailed route with 0 violations.
 
 Records:
 
@@ -99,3 +111,6 @@ Records:
 * ``06_hold_and_handshake.rst``: scan chains along the clock tree, the hold
   ECO, the reset handshake's wait after a start, and the frozen outline.
 * ``07_release_1_0.rst``: release 1.0 from a clean checkout.
+* ``08_eco1.rst``: the case of two core resets in one hold of the fill FIFO
+  failing on release 1.0, and ECO 1, which fixes it on the routed layout
+  of release 1.0.
