@@ -14,6 +14,34 @@ table names its source. Figures that rest on the kit's typical-only SRAM views
 are marked as estimates. Each figure stands once, in a table, where a later run
 replaces it.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0 (run 08), with the
+configuration ``signoff/cbuf_eco1.toml``. It changes for the top:
+
+* Function. A further core reset while the fill FIFO's NoC side still holds
+  for an earlier one loses the fill beats kept after the earlier reset, as
+  the interface's Resets section states. Release 1.0 could deliver them
+  after the second reset. Nothing else at the ports changes.
+* Layout. Outline, pins, pin order, keep-out, supply pins, clock tree and
+  the place of every cell of release 1.0 are kept (sign-off ``frozen``).
+  One register and three gates are added near the south edge of the core
+  and eight nets are routed again.
+* Scan. The new register sits in chain 1, which has 628 flops in release
+  1.1, so ``scan_out[1]`` repeats ``scan_in[1]`` as shifted in, no longer
+  inverted. The other chains are as in the scan chain table.
+* Timing. Setup and hold at every corner and mode are those of release
+  1.0 (run 08 compares them), and the timing tables below stand for both
+  releases. The port budgets of the hand-off SDC move by up to 0.1 ps,
+  since the NoC clock leaf of the fill FIFO gained a sink.
+* Views. ``make eco-backend`` builds the ECO's views under
+  ``build/cbuf_eco1/views`` as ``make views`` builds those of release 1.0
+  under ``build/cbuf/views`` (views section). The abstract and the six
+  Liberty models of each release are committed under ``views/1.0`` and
+  ``views/1.1``; the netlist, GDS and SPEF are not committed and are built
+  by make.
+
 Outline and pins
 ----------------
 
@@ -509,13 +537,23 @@ length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
      - 559
      - inverted
 
+In release 1.1 chain 1 has 628 flops and its ``scan_out`` is as shifted in
+(Release 1.1 section).
+
 Sign-off timed ``shift`` with +647 ps of setup slack. Its hold figures are
 those of the hold table, whose worst path is a scan path.
 
 Views
 -----
 
-The views lie under ``build/cbuf/views``.
+The views of release 1.0 lie under ``build/cbuf/views``, built by ``make
+views`` (part of ``make backend``) from the routed database. Those of release
+1.1 lie under ``build/cbuf_eco1/views``, built by ``make eco-backend`` from
+the ECO's routed database. Both are built by ``make signoff`` from a clean
+checkout. The abstract and the six Liberty models of each release are also
+committed, under ``views/1.0`` and ``views/1.1``, and each release's sign-off
+configuration compares the committed files with the rebuilt ones
+(``rebuilt``). The netlist, GDS and SPEF are not committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -560,13 +598,17 @@ The views lie under ``build/cbuf/views``.
    * - SDC, ``func`` and ``shift``
      - ``cbuf_func.sdc``, ``cbuf_shift.sdc``
      - ``views``
-     - The block's constraints in plain SDC, which a top's timer reads alone.
-       Each port budget is a number in ps against the clock port, with the
-       latency of the register nearest the mean clock arrival on the routed
-       tree and the tree's common-path credit folded in. Every ``-max`` holds
-       at SS, and every ``-min`` at the corner that makes hold hardest (FF for
-       inputs, SS for outputs). ``make views`` compares each port's slack
-       with the block's own SDC.
+     - The block's constraints in plain SDC, which a top's timer reads alone:
+       they source no file. Each port budget is a number in ps against the
+       clock port, with the latency of the register nearest the mean clock
+       arrival on the routed tree and the tree's common-path credit folded
+       in. Every ``-max`` holds at SS, and every ``-min`` at the corner that
+       makes hold hardest (FF for inputs, SS for outputs). ``make views``
+       compares each port's slack with the block's own SDC. The numbers are
+       resolved on the routed tree of the build that writes them; those of
+       release 1.1 were resolved in the clean ``make signoff`` of its
+       release run (``runs/``), and equal those of run 08 on the same
+       database.
 
 Scan shift is timed at the top from Liberty. Each corner has a shift-mode model,
 written in the same session and from the same SPEF as the functional model,
