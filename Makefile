@@ -521,10 +521,18 @@ $(CHECKS_DIR)/memory_map_faults.txt: $(MEMORY_MAP_SOURCES) tests/cases/bad_memor
 # CI
 ci: test reset-seeds ci-flow equivalence checks check-faults check-memory-map scan-shift eco-case eco-test
 
+# BACK END
+include flow/backend.mk
+include handoff.mk
+
+# ECO 1
+include eco/eco1.mk
+
 # SIGN-OFF IN CI
 # The sign-off command's function checks on the sources, then its early checks of the
 # constraints and taps on the placed DEF, then the function checks of ECO 1 on its patched
-# copy. Each run empties its own folder.
+# copy. Each run empties its own folder. The rule follows the ECO's include, whose folder
+# names its prerequisites use.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_CI_ECO_CHECKS = lock,design,bench
 
@@ -532,13 +540,6 @@ signoff-ci: $(BUILD)/placed.odb $(ECO_SRC)/.done
 	signoff run signoff/cbuf.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	signoff run signoff/cbuf.toml --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
 	signoff run signoff/cbuf_eco1.toml --only $(SIGNOFF_CI_ECO_CHECKS) -j $(THREADS) --out build/signoff/ci_eco1
-
-# BACK END
-include flow/backend.mk
-include handoff.mk
-
-# ECO 1
-include eco/eco1.mk
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure, run on the final layout after it: the own
