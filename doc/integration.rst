@@ -17,8 +17,9 @@ replaces it.
 Release 1.1
 -----------
 
-Release 1.1 is ECO 1 on the routed layout of release 1.0 (run 08), with the
-configuration ``signoff/cbuf_eco1.toml``. It changes for the top:
+Release 1.1 is commit 7020703: ECO 1 on the routed layout of release 1.0
+(run 08), with the configuration ``signoff/cbuf_eco1.toml``, signed off
+from a clean checkout with ``--release`` in run 09. It changes for the top:
 
 * Function. A further core reset while the fill FIFO's NoC side still holds
   for an earlier one loses the fill beats kept after the earlier reset, as
@@ -606,9 +607,8 @@ configuration compares the committed files with the rebuilt ones
        makes hold hardest (FF for inputs, SS for outputs). ``make views``
        compares each port's slack with the block's own SDC. The numbers are
        resolved on the routed tree of the build that writes them; those of
-       release 1.1 were resolved in the clean ``make signoff`` of its
-       release run (``runs/``), and equal those of run 08 on the same
-       database.
+       release 1.1 were resolved in the clean ``make signoff`` of run 09 on
+       the ECO's database, and equal those of run 08.
 
 Scan shift is timed at the top from Liberty. Each corner has a shift-mode model,
 written in the same session and from the same SPEF as the functional model,

@@ -92,8 +92,17 @@ reach the stage that gives the figure.
      - \-
      - 0
      - 33,333 cells, 57.0%
+   * - 09
+     - 7020703
+     - release 1.1, clean ``make signoff`` and ``--release``
+     - 0 (worst +50.9)
+     - 0
+     - +13.2 (FF)
+     - \-
+     - 0
+     - 33,333 cells, 57.0%
 
-Slack of runs 03 to 08 is the sign-off command's, on extracted parasitics.
+Slack of runs 03 to 09 is the sign-off command's, on extracted parasitics.
 ``signoff.csv`` holds the main figures of run 06 under ``cbuf`` and those
 of run 08 under ``cbuf_eco1``, written by the sign-off command's
 ``--record`` option, for its record check. Run 08 routed eight nets again
@@ -114,3 +123,5 @@ Records:
 * ``08_eco1.rst``: the case of two core resets in one hold of the fill FIFO
   failing on release 1.0, and ECO 1, which fixes it on the routed layout
   of release 1.0.
+* ``09_release_1_1.rst``: release 1.1 from a clean checkout, with both
+  configurations.
