@@ -28,8 +28,9 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top cbuf {*}$::env(RTL_FILES)
-# The constraints source the sign-off command's SDC procedures for their port budgets.
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The constraints read the clock periods from the design file in the project's root and
+# source the sign-off command's SDC procedures for their port budgets.
+read_sdc -read_dir [pwd] -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates that the RTL places are kept whole, including any whose enable is constant.
 set_dont_touch [get_cells *u_icg]

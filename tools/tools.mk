@@ -2,6 +2,9 @@
 SYNTHESIZE = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Synthesis only warns where an SDC line fails, so its log is searched for that message.
+SYNTH_FAULTS = \[SDC-002\]
+
 # LAYOUT
 PLACE_ROUTE = laypnr -exit -no_splash -threads $(THREADS)
 
