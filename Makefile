@@ -55,6 +55,7 @@ $(KIT_DONE): build/kit/asap7.sha
 # SYNTHESIS
 RTL_FILES ?= rtl/cbuf_pkg.sv $(filter-out rtl/cbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/cbuf_func.sdc
+DESIGN_FILE = design.json
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 SLVT_LIMIT = 32
 SYNTH_DIR = $(BUILD)/synth
@@ -64,13 +65,14 @@ export RTL_FILES FUNC_SDC DONT_USE_CELLS SYNTH_DIR
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth.sha: $(KIT_DONE) FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) build/kit/asap7.sha,$(DONT_USE_CELLS) $(VTS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_FILE) $(SYNTH_SCRIPT) build/kit/asap7.sha,$(DONT_USE_CELLS) $(VTS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_SDC=$(FUNC_SDC) $(TIMED) $(LOGS)/synth.time $(SYNTHESIZE) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_FAULTS)' $(SYNTH_DIR)/synth.log; then echo "synthesis could not run every constraint"; rm -f $@; exit 1; fi
 	flow/cell_count.sh $@ $(SLVT_LIMIT) | tee $(SYNTH_DIR)/cell_count.txt
 
 # LAYOUT STAGES
@@ -82,7 +84,7 @@ export LAYOUT_DONT_USE
 # $(call layout_stage,SCRIPT,OUTPUT,INPUT)
 define layout_stage
 $(STAMPS)/$(2).sha: $(3) FORCE
-	$$(call stamp,$(3) flow/$(1).tcl flow/load.tcl flow/timing_setup.tcl $(FUNC_SDC),$(LAYOUT_DONT_USE))
+	$$(call stamp,$(3) flow/$(1).tcl flow/load.tcl flow/timing_setup.tcl $(FUNC_SDC) $(DESIGN_FILE),$(LAYOUT_DONT_USE))
 
 $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -111,7 +113,7 @@ place: $(BUILD)/placed.odb
 report ci-flow: $(REPORTS)/placed_summary.txt
 
 $(STAMPS)/report.sha: $(BUILD)/placed.odb FORCE
-	$(call stamp,$(BUILD)/placed.odb flow/report.tcl flow/load.tcl flow/timing_setup.tcl $(FUNC_SDC),$(SLVT_LIMIT))
+	$(call stamp,$(BUILD)/placed.odb flow/report.tcl flow/load.tcl flow/timing_setup.tcl $(FUNC_SDC) $(DESIGN_FILE),$(SLVT_LIMIT))
 
 $(REPORTS)/placed_summary.txt: $(STAMPS)/report.sha
 	STAGE_INPUT=$(BUILD)/placed.odb REPORTS=$(REPORTS) SLVT_LIMIT=$(SLVT_LIMIT) \
@@ -156,7 +158,7 @@ BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/model
   tb/models/ICGx2_ASAP7_75t_L.sv
 BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/cbuf_tb_player.sv $(BENCH_CHECKS)
-BENCH_PERIOD_NS = 0.937
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "core_clk"))')
 
 define bench_passed
 	@tail -n 8 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; echo "$@ does not end in BENCH PASS"; exit 1; }
@@ -236,11 +238,12 @@ $(REPORTS)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$(d
 # and in the drain FIFO the core side is either in reset itself or loses to the NoC reset every
 # word that it writes meanwhile. reset_pairs, two short core resets in one FIFO handshake, runs
 # only here, since synchronizers of a fixed two edges never show its hazard. reset_both, a reset
-# of both domains as the handshake of a core reset ends, runs here as well. Every case also runs
-# once on plain synchronizers, for the reset handshake check.
+# of both domains as the handshake of a core reset ends, runs here as well, and so does
+# reset_twice, a second core reset while the fill FIFO still holds for the first. Every case
+# also runs once on plain synchronizers, for the reset handshake check.
 SIGNOFF_CASES = workload random1 random2 random3 layers overflow credits review commands reset_core reset_noc \
   reset_drain
-JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both
+JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice
 NAIVE_CASES = reset_core reset_noc reset_drain
 JITTER_SEEDS = 1 2 3
 JITTER_MODEL = tb/models/cbuf_sync_jitter.sv
@@ -342,6 +345,13 @@ $(TEST_DIR)/drain_room.log: $(VERIF_DIR)/room_over/Vcbuf_tb $(VERIF_DIR)/room_un
 	  || { echo "reset_drain fails the drain room copies for another reason"; exit 1; }
 	echo "reset_drain fails with the drain room one entry over and one under" > $@
 
+# Every run takes the grade's core period, so each is made again when the design file changes.
+BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth6_workload.log \
+  depth5_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt) \
+  $(JITTER_LOGS) $(PLAIN_LOGS) $(REPORTS)/credit_grid.txt
+
+$(BENCH_RUNS): $(DESIGN_FILE)
+
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth6_workload.log \
   depth5_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log
@@ -353,7 +363,7 @@ test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.lo
 # The reset cases on the jittered bench with seeds 1 to 40 and on plain synchronizers, three runs
 # at a time. The runs go on past the errors of the reset handshake check, so that the summary
 # counts its early hold ends, and the target fails on any run that does not pass or has no verdict.
-RESET_CASES = reset_both reset_pairs reset_core reset_noc reset_drain
+RESET_CASES = reset_both reset_pairs reset_twice reset_core reset_noc reset_drain
 RESET_SEEDS = $(shell seq 1 40)
 RESET_JOBS = 3
 
@@ -519,27 +529,21 @@ $(CHECKS_DIR)/memory_map_faults.txt: $(MEMORY_MAP_SOURCES) tests/cases/bad_memor
 	  || { cat $@; exit 1; }
 
 # CI
-ci: test reset-seeds ci-flow equivalence checks check-faults check-memory-map scan-shift eco-case eco-test
+ci: test reset-seeds ci-flow equivalence checks check-faults check-memory-map scan-shift
 
 # BACK END
 include flow/backend.mk
 include handoff.mk
 
-# ECO 1
-include eco/eco1.mk
-
 # SIGN-OFF IN CI
 # The sign-off command's function checks on the sources, then its early checks of the
-# constraints and taps on the placed DEF, then the function checks of ECO 1 on its patched
-# copy. Each run empties its own folder. The rule follows the ECO's include, whose folder
-# names its prerequisites use.
+# constraints and taps on the placed DEF. Each run empties its own folder.
+SIGNOFF_CONFIG = signoff/cbuf_1200.toml
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
-SIGNOFF_CI_ECO_CHECKS = lock,design,bench
 
-signoff-ci: $(BUILD)/placed.odb $(ECO_SRC)/.done
-	signoff run signoff/cbuf.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
-	signoff run signoff/cbuf.toml --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
-	signoff run signoff/cbuf_eco1.toml --only $(SIGNOFF_CI_ECO_CHECKS) -j $(THREADS) --out build/signoff/ci_eco1
+signoff-ci: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure, run on the final layout after it: the own
@@ -555,9 +559,8 @@ checks-final: $(addprefix $(CHECKS_DIR)/,wide_ram_final.txt vt_share_final.txt f
 scan-shift-final: $(TEST_DIR)/scan_shift_final.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
-# After release 1.0, make signoff goes on to ECO 1: its layout, its sign-off run and its own checks.
 # Each command that fails sets the status with which make signoff ends.
-OWN_SIGNOFF_CHECKS = $(MAKE) test checks-final scan-shift-final || status=1; $(MAKE) eco-signoff || status=1
+OWN_SIGNOFF_CHECKS = $(MAKE) test reset-seeds checks-final scan-shift-final || status=1
 
 # WALL TIMES
 times:

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.937,
-      "target_ns": 0.937
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "noc_clk",

@@ -1,10 +1,21 @@
+# CLOCK PERIODS
+# The grade's design file gives each functional period in ns. The crossing and reset bounds
+# are one functional core period, so they follow the grade too.
+set design_file [open design.json]
+set design_text [read $design_file]
+close $design_file
+regexp {"port": "core_clk",\s*"period_ns": ([0-9.]+)} $design_text -> core_period_ns
+regexp {"port": "noc_clk",\s*"period_ns": ([0-9.]+)} $design_text -> noc_period_ns
+set core_period [expr {round($core_period_ns * 1000)}]
+set noc_period [expr {round($noc_period_ns * 1000)}]
+
 # CORE_CLK
-create_clock -name core_clk -period 937 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # NOC_CLK
-create_clock -name noc_clk -period 1250 [get_ports noc_clk]
+create_clock -name noc_clk -period $noc_period [get_ports noc_clk]
 set_clock_uncertainty -setup 38 [get_clocks noc_clk]
 set_clock_uncertainty -hold 8 [get_clocks noc_clk]
 
@@ -62,7 +73,7 @@ set_input_delay {*}$noc_edge -min 0 [get_ports noc_rst_n]
 # With test_mode at 0 the resets reach only the asynchronous pins of the reset synchronizers,
 # whose second stage takes the release. The release is bounded to one core period and has no
 # removal check, because it may come at any time relative to either clock.
-set_max_delay 937 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]
 
 # TEST PORTS
@@ -89,7 +100,7 @@ set_output_delay {*}$noc_edge -min 0 $noc_scan_out
 # within one cycle of either clock, and the hold check is cut because this stage samples at
 # any phase of the other clock.
 set sync_inputs [get_pins {u_fill_fifo.u_*_sync.first*/D u_drain_fifo.u_*_sync.first*/D}]
-set_max_delay 937 -ignore_clock_latency -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # A FIFO word is read into the output register only once the synchronized write pointer shows
@@ -97,5 +108,5 @@ set_false_path -hold -to $sync_inputs
 # bounded like the pointers and its hold check is cut for the same reason.
 set fifo_words [get_cells {u_fill_fifo.g_entry*word* u_drain_fifo.g_entry*word*}]
 set fifo_outputs [get_pins {u_fill_fifo.rd_data*/D u_drain_fifo.rd_data*/D}]
-set_max_delay 937 -ignore_clock_latency -from $fifo_words -to $fifo_outputs
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to $fifo_outputs
 set_false_path -hold -from $fifo_words -to $fifo_outputs

@@ -18,7 +18,7 @@ export SHIFT_SDC LIB_FILES_FF LIB_FILES_TT
 # $(call backend_stage,SCRIPT,OUTPUT,INPUT,THREADS)
 define backend_stage
 $(STAMPS)/$(2).sha: $(3) FORCE
-	$$(call stamp,$(3) flow/$(1).tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_DONT_USE) $(4))
+	$$(call stamp,$(3) flow/$(1).tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(DESIGN_FILE),$(LAYOUT_DONT_USE) $(4))
 
 $(if $(4),$(BUILD)/$(2).odb: private THREADS = $(4))
 $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha
@@ -248,7 +248,7 @@ backend: $(BUILD)/final.gds views final-report final-picture final-maps hold-buf
 OWN_SIGNOFF_CHECKS ?=
 
 signoff: backend
-	status=0; signoff run signoff/cbuf.toml -j 8 || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=$$?; \
 	$(if $(strip $(OWN_SIGNOFF_CHECKS)),$(OWN_SIGNOFF_CHECKS);) exit $$status
 
 # WALL TIMES

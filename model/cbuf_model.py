@@ -601,7 +601,9 @@ class Scenario:
         it. With fall_ps, core_rst_n falls that many picoseconds after the NoC edge that follows the marks, stays
         low for low_ps, and fill resumes at the first NoC edge at least gap_ps after the fall. edges, of
         FIRST_EDGE and SECOND_EDGE, makes the first and the second NoC edge after the fall take the next fill
-        beats in order. Both edges count as after the reset."""
+        beats in order. Both edges count as after the reset. Beats taken at the edges of an earlier reset that
+        still wait in the fill FIFO when this one falls are lost, and their packet is passed here as cut, with
+        those beats as taken."""
         cut = cut or []
         for beat in cut[:taken]:
             self._emit("fill", beat)

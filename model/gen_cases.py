@@ -23,6 +23,7 @@ KINDS = {
 MERGED_KINDS = ("fill", "wb", "op", "drain")
 
 CORE_PERIOD_PS = 937
+STATUS_GAP_PS = 8000            # gap plus second fall of the last pair that keeps a status request
 
 # CREDIT POLICIES
 CREDIT_AT_ONCE = 0
@@ -1004,6 +1005,10 @@ def case_reset_core():
             host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
             host.read_lines(1, 240, 2)
             scenario.wait_idle()
+
+    # A SECOND CORE RESET WHILE THE FILL FIFO HOLDS FOR THE FIRST
+    # reset_twice sweeps the gap in 250 ps steps on the jittered bench. The sign-off bench takes every third gap.
+    second_resets_in_hold(case, host, range(2000, 15250, 750))
     return case
 
 
@@ -1181,6 +1186,63 @@ def case_reset_pairs():
     return case
 
 
+def second_resets_in_hold(case, host, gaps):
+    """Pairs of short core resets whose second falls while the fill FIFO may still hold for the first, at the given
+    gaps in ps, four pairs a gap."""
+    scenario, rng = case.scenario, case.rng
+    host.write_lines(1, 200, [rng.getrandbits(128) for _ in range(16)])
+    host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
+    scenario.wait_idle()
+
+    # A SECOND CORE RESET WHILE THE FILL FIFO HOLDS FOR THE FIRST
+    # The first pulse takes a header, or a header and its first payload beat, at its first NoC edges. The NoC side
+    # of the fill FIFO leaves its hold 10 to 16 ns after that fall, and the second pulse falls 4 to 16 ns after it,
+    # so the last gaps miss the hold. Words kept after the first reset that still wait in the FIFO at the second are
+    # lost, and the rest of their packet is discarded. Every payload beat reads as a status request, so one taken
+    # as a header adds a response, and lines 200 to 215 of B hold data that a stored payload beat would change.
+    edge_choices = (scenario.FIRST_EDGE, scenario.SECOND_EDGE, scenario.FIRST_EDGE | scenario.SECOND_EDGE)
+    for number, gap in enumerate(gaps):
+        fall = (300, 600, 900, 1100)[number % 4]
+        low = (200, 450, 700, CORE_PERIOD_PS)[number // 4 % 4]
+        second_fall = (fall + 170 * number) % 1100 + 60
+        for kind in range(4):
+            line = 200 + 4 * ((number + kind) % 4)
+            count = 2 + (number + kind) % 3
+            if kind == 0:
+                # A lone status request, whose response must not appear, while the second pulse falls at most
+                # 9.25 ns after the first. The core side of the fill FIFO leaves its hold 10 ns after the first
+                # fall at the earliest. Later the core may have executed the request and started its response, so
+                # an unknown opcode is kept instead, and the status read shows its error flag if it is executed
+                # after the second reset.
+                if gap + second_fall <= STATUS_GAP_PS:
+                    cut = [header(READ_STATUS, 0, 0xF00 + number)]
+                else:
+                    cut = [header(0xF, 0, 0xF00 + number)]
+                edges = edge_choices[number % 2]
+            else:
+                cut = [header(WRITE_LINES, 1, line, count)]
+                cut += [header(READ_STATUS, 0, 0xD00 + 4 * (number % 64) + beat) for beat in range(count)]
+                edges = edge_choices[kind - 1]
+            taken = bin(edges).count("1")
+            scenario.core_reset(fall_ps=fall, low_ps=low, gap_ps=gap, edges=edges)
+            scenario.core_reset(cut, taken=taken, fall_ps=second_fall, low_ps=low)
+            host.read_status()
+            if kind == 0:
+                host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
+                host.read_lines(1, 240, 2)
+            else:
+                host.write_lines(1, line, [rng.getrandbits(128)])
+                host.read_lines(1, line, count)
+            scenario.wait_idle()
+
+
+def case_reset_twice():
+    case = Case("reset_twice", 1501)
+    host = Host(case)
+    second_resets_in_hold(case, host, range(2000, 15250, 250))
+    return case
+
+
 # Low times of core_rst_n and noc_rst_n in ps, short and then longer than the four NoC cycles of power-up, with
 # each domain released first in turn
 BOTH_PULSES = ((400, 700), (700, 400), (2600, 5200), (5200, 2600))
@@ -1273,6 +1335,7 @@ CASES = {
     "reset_drain": case_reset_drain,
     "reset_pairs": case_reset_pairs,
     "reset_both": case_reset_both,
+    "reset_twice": case_reset_twice,
     "latency": case_latency,
     "xcheck": case_xcheck,
 }

@@ -36,7 +36,7 @@ module cbuf_depth_tb #(
   initial begin
     core_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 0.937;
+      $fatal(1, "no +period_ns: make passes the core period of the grade's design file");
     end
     forever #(core_period_ns / 2) core_clk = ~core_clk;
   end

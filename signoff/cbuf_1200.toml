@@ -1,4 +1,4 @@
-include = ["signoff/cbuf.limits.toml", "signoff/cbuf.common.toml"]
+include = ["signoff/cbuf_1200.limits.toml", "signoff/cbuf.common.toml"]
 design = "design.json"
 
 [files]
@@ -8,9 +8,9 @@ gds = "build/cbuf/final.gds"
 
 # HAND-OFF ABSTRACTS
 [[rebuilt]]
-committed = "views/1.0/cbuf.lef"
+committed = "views/2.0/cbuf.lef"
 built = "build/cbuf/handoff/cbuf.lef"
 
 [[rebuilt]]
-committed = "views/1.0/*.lib"
+committed = "views/2.0/*.lib"
 built = "build/cbuf/handoff/*.lib"
