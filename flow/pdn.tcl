@@ -24,95 +24,80 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M9 STRAPS
-# Every piece of row between macros or edges gets a strap group that lies inside it, the
-# narrowest pieces first, and so does every column of macros. Further groups keep each
-# net's straps at most 25 um apart. A group holds two straps of each net, VDD first.
-# The straps are 0.72 um wide so that each via stack below them has six cuts in a row. The
-# stack's pads take nearly the strap's width, and the deck allows M7 no wider than 0.64 um.
-# Five cuts would leave a 0.48 um M5 pad, a width that the deck bars.
+# The M9 straps are the block's supply pins, so they stay where release 1.1 has them and the
+# abstract stays pin-compatible with it. Each entry is the west edge of a group of two straps
+# of each net, VDD first, in um from the die's origin. The straps are 0.72 um wide so that each
+# via stack below them has six cuts in a row. The stack's pads take nearly the strap's width,
+# and the deck allows M7 no wider than 0.64 um. Five cuts would leave a 0.48 um M5 pad, a width
+# that the deck bars.
 set strap_width 0.72
 set strap_spacing 0.5
 set group_width [expr {4 * $strap_width + 3 * $strap_spacing}]
-set max_pitch 25.0
+set groups {7.584 19.270 30.993 41.335 55.472 75.236 87.6205 100.005 112.4065 124.808}
 
+# A macro may move only where these groups still feed every rail. Every piece of row between
+# macros or edges, and every column of macros, must hold a whole group. A rail is fed only where
+# a group crosses its piece of row, over 18 nm of M1 and M2, so no point of a piece may lie more
+# than 8 um from a group, and no two groups of a net more than 25 um apart.
+set reach 8.0
+set max_pitch 25.0
 set pieces [dict create]
-set row_pieces [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
-  dict set row_pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
+  dict set pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] row
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    dict set pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
+    set piece [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    if {![dict exists $pieces $piece]} {
+      dict set pieces $piece macro
+    }
   }
 }
-set by_width {}
-foreach piece [dict keys $pieces] {
+set unfed {}
+dict for {piece kind} $pieces {
   lassign $piece from to
-  lappend by_width [list [expr {$to - $from}] $from $to]
-}
-
-set groups {}
-foreach piece [lsort -real -index 0 $by_width] {
-  lassign $piece size from to
   set inside 0
+  set feeders {}
   foreach x $groups {
     if {$x >= $from - 0.1 && $x + $group_width <= $to + 0.1} {
       set inside 1
-      break
+    }
+    if {$x < $to && $x + $group_width > $from} {
+      lappend feeders $x
     }
   }
   if {!$inside} {
-    lappend groups [expr {($from + $to - $group_width) / 2.0}]
+    lappend unfed [format "%s %.2f to %.2f has no strap group inside it" $kind $from $to]
   }
-}
-
-# A rail is fed only where a group crosses its piece of row, over 18 nm of M1 and M2, so a
-# wide channel with one group in its middle dropped most at its edges. Each piece of row
-# gets further groups, in the middle of its widest gap, until no point of it lies more
-# than 8 um from a group.
-set reach 8.0
-foreach piece [dict keys $row_pieces] {
-  lassign $piece from to
-  while {1} {
-    set feeders {}
-    foreach x [lsort -real $groups] {
-      if {$x < $to && $x + $group_width > $from} {
-        lappend feeders $x
-      }
-    }
-    set gaps [list [list $from [lindex $feeders 0] $reach]]
-    foreach left [lrange $feeders 0 end-1] right [lrange $feeders 1 end] {
-      lappend gaps [list [expr {$left + $group_width}] $right [expr {2 * $reach}]]
-    }
-    lappend gaps [list [expr {[lindex $feeders end] + $group_width}] $to $reach]
-    set added 0
-    foreach gap $gaps {
-      lassign $gap start end limit
-      if {$end - $start > $limit} {
-        lappend groups [expr {($start + $end - $group_width) / 2.0}]
-        set added 1
-        break
-      }
-    }
-    if {!$added} {
-      break
+  if {$kind ne "row" || [llength $feeders] == 0} {
+    continue
+  }
+  set gaps [list [list $from [lindex $feeders 0] $reach]]
+  foreach left [lrange $feeders 0 end-1] right [lrange $feeders 1 end] {
+    lappend gaps [list [expr {$left + $group_width}] $right [expr {2 * $reach}]]
+  }
+  lappend gaps [list [expr {[lindex $feeders end] + $group_width}] $to $reach]
+  foreach gap $gaps {
+    lassign $gap start end limit
+    if {$end - $start > $limit} {
+      lappend unfed [format "row %.2f to %.2f: %.2f um from %.2f to a group" $from $to [expr {$end - $start}] $start]
     }
   }
 }
-
-set groups [lsort -real $groups]
-set edges [concat [expr {$core_llx - $max_pitch / 2.0}] $groups [expr {$core_urx + $max_pitch / 2.0 - $group_width}]]
-set spread {}
-foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-  set extra [expr {int(ceil(($right - $left) / $max_pitch)) - 1}]
-  for {set step 1} {$step <= $extra} {incr step} {
-    lappend spread [expr {$left + $step * ($right - $left) / ($extra + 1)}]
+set ends [concat $core_llx $groups $core_urx]
+foreach left [lrange $ends 0 end-1] right [lrange $ends 1 end] {
+  if {$right - $left > $max_pitch} {
+    lappend unfed [format "%.2f um from %.2f to the next group" [expr {$right - $left}] $left]
   }
 }
-set groups [lsort -real [concat $groups $spread]]
+if {[llength $unfed] > 0} {
+  foreach line $unfed {
+    puts "pdn: $line"
+  }
+  error "pdn: the fixed M9 straps do not feed every rail"
+}
 
 foreach x $groups {
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
