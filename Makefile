@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan pdn scan global place report picture equivalence ci-flow test credit-grid checks \
+.PHONY: all kit synth floorplan pdn scan global place report families picture equivalence ci-flow test credit-grid checks \
   check-faults check-memory-map ci reset-seeds formal \
   signoff-ci scan-shift checks-final scan-shift-final times clean FORCE
 
@@ -122,6 +122,21 @@ $(REPORTS)/placed_summary.txt: $(STAMPS)/report.sha
 	@test -s $(LOGS)/report.log
 	@if grep -E '$(PLACE_ROUTE_FAULTS)' $(LOGS)/report.log; then \
 	  echo "the constraints name objects or clocks that the design lacks"; rm -f $@; exit 1; fi
+
+# PATH FAMILIES
+# Endpoints under a setup slack at SS in func, grouped by start and end register, after
+# placement with ideal clocks and after the clock tree with propagated ones.
+FAMILY_SLACK_PS ?= 42
+FAMILY_STAGES = placed tree_repair
+
+families: $(foreach stage,$(FAMILY_STAGES),$(REPORTS)/families_$(stage).txt)
+	@head -qn 12 $^
+
+$(REPORTS)/families_%.txt: $(BUILD)/%.odb scripts/path_families.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	STAGE_INPUT=$< FAMILY_SLACK_PS=$(FAMILY_SLACK_PS) FAMILY_REPORT=$@ $(if $(filter-out placed,$*),CLOCK_TREE_BUILT=1) \
+	  $(PLACE_ROUTE) -log $(LOGS)/families_$*.log scripts/path_families.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/families_$*.log; exit 1; }
 
 # PICTURE
 picture: $(REPORTS)/placed.png
