@@ -376,7 +376,7 @@ Clocks and modes
      - domain
    * - ``core_clk``
      - ``core_clk``
-     - 0.937 ns (1.067 GHz)
+     - 0.833 ns (1.2 GHz)
      - 10 ns
      - stream, tables, buffers, command unit, core sides of the FIFOs
    * - ``noc_clk``
@@ -384,6 +384,11 @@ Clocks and modes
      - 1.25 ns (800 MHz)
      - 10 ns
      - NoC sides of the fill and drain FIFOs
+
+The core period is that of the 1.2 GHz speed grade (release 2.0), and the
+design file gives it to the SDC, the sign-off configuration and the
+benches. The 1.067 GHz grade (0.937 ns) is release 1.1, with the same RTL
+function, pins and outline.
 
 The two clocks are asynchronous. In ``func`` both run at speed with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 10 ns with
@@ -461,7 +466,7 @@ by an old core acknowledge.
 
 The six edges follow from the clocks. The core side reads the constants by
 its fourth edge after the start, and the core clock rises at least once in
-every NoC cycle in both modes (0.937 against 1.25 ns, 10 against 10 ns), so
+every NoC cycle in both modes (0.833 against 1.25 ns, 10 against 10 ns), so
 that edge falls within four NoC cycles. The NoC edge after it samples only
 what the core side sent in answer to the constants, and that sample is read
 at most three edges later, that is by the seventh NoC edge after the start.
@@ -566,8 +571,8 @@ their packet is discarded. One register (``peer_running``) holds the level
 that the NoC side saw at the last edge, so that a new reset is told apart
 from one that lasts. Release 1.0 kept the count of the first reset of such a
 pair and delivered its words after the second (``reset_twice``). Release 1.1
-corrects this by ECO 1 (``eco/``), whose RTL change is a patch on the
-release's ``rtl/``.
+corrected this by ECO 1, a patch on release 1.0's RTL, and the change is part
+of the RTL from release 2.0 on.
 
 Weight path
 -----------
@@ -652,6 +657,18 @@ credits for a loop of ``4 + e`` cycles, and the interface promises full
 rate up to that delay. So the smallest depth that keeps it is 6. The issue
 buffer fills only when credits stop.
 
+A pipeline stage between the decompressor's launch and the mask-and-issue
+register adds one cycle to F at full rate. At ``ISSUE_DEPTH`` 8 and
+``e = 4`` the rule reads ``F + 1 <= 8 + 5 - 4``, so full rate holds only
+while F stays at 8 or less. With F at 6, that budget allows two such
+stages, and each also moves the depth bench's smallest full-rate depth up
+by one. A stage in the weight path must also fit the latency limits: index
+read to operand has one cycle to spare (5 of 6), and writeback to line
+store none (5 of 5). A weight-path stage should therefore move the index
+read nearer the launch instead of launching the decompressor earlier,
+which would grow F for no timing gain. The 1.2 GHz grade adds no stage
+(run 10), so F stays at 6.
+
 The depth bench measures the rate with every credit returned at ``e = 4``,
 at depth 6 and at depth 5, which must fall short. The sustained run of the
 sign-off bench returns its credits at ``e = 4`` as well, so its throughput
@@ -676,7 +693,7 @@ I/O budgets
    * - PE ports, ``core_clk``
      - 330 ps
      - 28 ps
-     - 579 ps
+     - 475 ps
    * - NoC ports, ``noc_clk``
      - 600 ps
      - 38 ps
@@ -700,7 +717,11 @@ the second review of the plan and for misses of the jittered bench
 reasons. A fifth, commit eca8337, makes the NoC side of each FIFO wait six
 edges after a reset of both domains before its acknowledge follows the core
 side again, because ``reset_both`` showed that acknowledge answering the
-core side's next request early (see Resets).
+core side's next request early (see Resets). The sixth, ECO 1's fix of the
+fill FIFO's kept-word count, came in as a patch for release 1.1 and is part
+of the RTL since release 2.0. The 1.2 GHz grade called for no RTL change:
+at 0.833 ns no endpoint failed after placement or after the clock tree, and
+run 10 lists the closest path families.
 
 Size
 ----
