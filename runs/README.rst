@@ -101,11 +101,31 @@ reach the stage that gives the figure.
      - \-
      - 0
      - 33,333 cells, 57.0%
+   * - 10
+     - 9965736
+     - 0.833 ns: placement and clock tree
+     - 0 (worst +48.3; +41.1 with the tree)
+     - 0
+     - +12.2 (tree)
+     - \-
+     - \-
+     - 30,807 cells, 56.0%
+   * - 11
+     - 439d4db
+     - 0.833 ns: routed, SIGNOFF PASS
+     - 0 (worst +55.7)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 33,924 cells, 57.5%
 
-Slack of runs 03 to 09 is the sign-off command's, on extracted parasitics.
-``signoff.csv`` holds the main figures of run 06 under ``cbuf`` and those
-of run 08 under ``cbuf_eco1``, written by the sign-off command's
-``--record`` option, for its record check. Run 08 routed eight nets again
+Slack of runs 03 to 09 and 11 is the sign-off command's, on extracted
+parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
+to 09 are at 0.937 ns, runs 10 and on at 0.833 ns (the 1.2 GHz grade).
+``signoff.csv`` holds the main figures of run 06 under ``cbuf``, those of
+run 08 under ``cbuf_eco1`` and those of run 11 under ``cbuf_1200``, written
+by the sign-off command's ``--record`` option, for its record check. Run 08 routed eight nets again
 by an incremental global route, which printed no overflow figure, and a
 detailed route with 0 violations.
 
@@ -125,3 +145,9 @@ Records:
   of release 1.0.
 * ``09_release_1_1.rst``: release 1.1 from a clean checkout, with both
   configurations.
+* ``10_grade_1200_placement.rst``: release 1.1's RTL placed at 0.833 ns,
+  the path families closest to failing, and the M9 straps fixed at their
+  places in release 1.1.
+* ``11_grade_1200_signoff.rst``: the layout of release 2.0 through routing
+  and the whole sign-off at 0.833 ns, with clock insertion before and after
+  and power beside release 1.1's.
