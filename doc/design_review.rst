@@ -284,7 +284,7 @@ the jittered bench gave another (22).
      - ``reset_twice`` (212 pairs, gaps of 2 to 15 ns, seeds 1 to 40 and
        plain synchronizers) and the end of ``reset_core`` in the sign-off
        bench. Release 1.0 fails all 41 runs of ``reset_twice`` and
-       ``reset_core`` (``make eco-case``)
+       ``reset_core`` (``make eco-case`` at release 1.1, run 08)
 
 Reset handshake after eca8337
 -----------------------------
@@ -347,3 +347,81 @@ The reviewer found four further points:
   waiting at a core reset are lost. The port is closed during the hold,
   so the second reset can take no beat itself. ``reset_twice`` showed
   the fault on release 1.0, and ECO 1 fixed it (row 24).
+
+The 1.2 GHz speed grade
+-----------------------
+
+The plan for the 1.2 GHz grade (``core_clk`` at 0.833 ns on the outline
+and pins of release 1.1) was reviewed against the requirements and release
+1.1 as landed. The reviewer found these faults, each fixed before the
+layout of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The own benches and the reset cases ran at a fixed 0.937 ns and fell
+       back to it without ``+period_ns``. After a change for 0.833 ns they
+       would still pass at the old clock, and ``reset_pairs``,
+       ``reset_both`` and ``reset_twice`` would never meet the 3:2 clock
+       ratio with jittered synchronizers.
+     - serious
+     - The design file gives the core period to the SDC files, to the
+       crossing and reset bounds and, through make, to every bench run. The
+       own benches stop without ``+period_ns``.
+     - ``make test`` and ``make reset-seeds`` at 0.833 ns in CI: six reset
+       cases with seeds 1 to 40 and plain synchronizers, 246 runs (run 10)
+   * - 26
+     - Only the latency limits governed added stages. A weight-path stage
+       that launched the decompressor one cycle earlier would make F 7, and
+       the depth-6 workload would lose full rate. An activation-path family
+       has no latency limit, yet the plan allowed no stage there.
+     - serious
+     - The specification's credit loop section states the budget: F at most
+       8 at ``ISSUE_DEPTH`` 8 with credits back at ``e = 4``, and a
+       weight-path stage moves the index read instead of the launch. An
+       activation-path stage is allowed under the same budget, with no
+       latency limit of its own. The grade needed no stage, so F stays at 6.
+     - the sign-off bench's ``workload`` (1000 and 1000 per 1000 cycles),
+       the depth bench (full rate at depth 6, short at 5) and the latency
+       bench (5 and 5 cycles), all at 0.833 ns (run 10)
+   * - 27
+     - The grid script placed the M9 straps, which are the block's supply
+       pins, from the macro columns. A macro moved for timing would move
+       them, and the 2.0 abstract would no longer meet the top's grid.
+     - serious
+     - The straps stand at their places in release 1.1, and the grid script
+       stops where a macro move leaves a rail unfed. The pin check covers
+       VDD and VSS.
+     - ``make views`` compares the abstract with release 1.1's, supply pins
+       included, and fails on a moved pin, a moved strap and a wider
+       outline; sign-off ``grid`` and ``ir`` (run 11)
+   * - 28
+     - Once ECO 1's patches were in the main sources, the ECO's make targets
+       would fail to apply them, and the case that must fail on release 1.0
+       would pass. CI would stay red until release 2.0.
+     - serious
+     - The fix and the case were folded into the sources, and the ECO and
+       release 1.0 targets left ``ci``, ``signoff-ci`` and ``signoff`` in
+       the same landing. Releases 1.0 and 1.1 are rebuilt from their
+       commits.
+     - CI at commit 9965736 and after
+   * - 29
+     - A pending row of the project under the lock's ``*`` row might be
+       refused, which would leave a missed target unable to land.
+     - checked
+     - none needed
+     - the sign-off command's lock check passed with a trial row
+       ``cbuf_1200:slack:setup/func/SS`` in ``signoff/pending``
+
+The reviewer worked these cases and found them sound: the latencies of 5
+of 6 and 5 of 5 cycles, the NoC port path, which the core clock does not
+touch, the crossing bounds at 0.833 ns, the six-edge reset wait, which
+gains margin with a faster core clock, the PE port budgets, which leave
+475 ps inside the block, and power and IR at the higher clock.

@@ -8,40 +8,71 @@ takes two asynchronous clocks, an active-low reset for each and a scan interface
 of 16 chains. What the ports carry is given in the interface note, and the
 memories in the memory map.
 
-The figures below come from run 06 (commit c3d552a): the sign-off record of that
-run, and the flow's final report, DEF and hand-off views of its layout. Each
-table names its source. Figures that rest on the kit's typical-only SRAM views
-are marked as estimates. Each figure stands once, in a table, where a later run
-replaces it.
+The figures below are those of release 2.0, the 1.2 GHz speed grade, and come
+from run 11 (commit 439d4db): the sign-off record of that run, and the flow's
+final report, DEF and hand-off views of its layout. Each table names its
+source. Figures that rest on the kit's typical-only SRAM views are marked as
+estimates. Each figure stands once, in a table, where a later run replaces it.
+The notes of releases 1.0 and 1.1, with their own figures, stand at their
+commits (releases section).
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is commit 7020703: ECO 1 on the routed layout of release 1.0
-(run 08), with the configuration ``signoff/cbuf_eco1.toml``, signed off
-from a clean checkout with ``--release`` in run 09. It changes for the top:
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 56
 
-* Function. A further core reset while the fill FIFO's NoC side still holds
-  for an earlier one loses the fill beats kept after the earlier reset, as
-  the interface's Resets section states. Release 1.0 could deliver them
-  after the second reset. Nothing else at the ports changes.
-* Layout. Outline, pins, pin order, keep-out, supply pins, clock tree and
-  the place of every cell of release 1.0 are kept (sign-off ``frozen``).
-  One register and three gates are added near the south edge of the core
-  and eight nets are routed again.
-* Scan. The new register sits in chain 1, which has 628 flops in release
-  1.1, so ``scan_out[1]`` repeats ``scan_in[1]`` as shifted in, no longer
-  inverted. The other chains are as in the scan chain table.
-* Timing. Setup and hold at every corner and mode are those of release
-  1.0 (run 08 compares them), and the timing tables below stand for both
-  releases. The port budgets of the hand-off SDC move by up to 0.1 ps,
-  since the NoC clock leaf of the fill FIFO gained a sink.
-* Views. ``make eco-backend`` builds the ECO's views under
-  ``build/cbuf_eco1/views`` as ``make views`` builds those of release 1.0
-  under ``build/cbuf/views`` (views section). The abstract and the six
-  Liberty models of each release are committed under ``views/1.0`` and
-  ``views/1.1``; the netlist, GDS and SPEF are not committed and are built
-  by make.
+   * - release
+     - commit
+     - ``core_clk``
+     - views
+   * - 2.0
+     - the README's release table
+     - 0.833 ns (1.2 GHz)
+     - ``views/2.0``; all views under ``build/cbuf/views`` after ``make
+       backend`` on its commit
+   * - 1.1
+     - 7020703
+     - 0.937 ns (1.067 GHz)
+     - ``views/1.1``; all views under ``build/cbuf_eco1/views`` after
+       ``make eco-backend`` on its commit
+   * - 1.0
+     - 5eceb86
+     - 0.937 ns (1.067 GHz)
+     - ``views/1.0``; all views under ``build/cbuf/views`` after ``make
+       backend`` on its commit
+
+Release 2.0 is the 1.2 GHz speed grade. The 1.067 GHz grade stays release 1.1.
+Release 2.0 changes for the top:
+
+* Clock. ``core_clk`` runs at 0.833 ns in ``func``. ``noc_clk`` stays at
+  1.25 ns, and both clocks stay at 10 ns in ``shift``. The PE port budgets
+  keep 330 ps outside and 28 ps of uncertainty, which leaves 475 ps inside
+  the block, and the reset release and the crossings are bounded to the new
+  core period (clocks section).
+* Function and latency. The RTL is that of release 1.1: ECO 1's fix is part
+  of the sources, so a further core reset while the fill FIFO's NoC side
+  still holds for an earlier one loses the fill beats kept after the earlier
+  reset, as the interface's Resets section states (release 1.0 could
+  deliver them). No stage was added. Index read to operand stays at 5
+  cycles and writeback to line store at 5, in ``core_clk`` cycles, which are
+  shorter now. The credit loop and the issue depth are unchanged, so the PE
+  array's credit return keeps full rate up to the same number of cycles.
+* Footprint and pins. The outline, the signal pins, the keep-out and the M9
+  supply pins are those of release 1.1: ``make views`` compares the abstract
+  with ``views/1.1/cbuf.lef`` shape by shape, supply pins included, and found
+  no difference. A top's floorplan and supply grid built for release 1.1
+  take release 2.0 unchanged.
+* Layout inside. The block was placed and routed again at the new clock, so
+  cells, the clock tree and its insertion changed (clock insertion table).
+  The top's clock tree must reach the block's clock pins earlier by the new
+  insertion. The scan chains keep their lengths and polarities (scan
+  section), though the flops in each chain differ.
+* Views. The abstract is the same file as that of release 1.1 but for a
+  first comment line that names the release (run 11 compared them). The six Liberty models and the hand-off SDC carry the new
+  timing: a top that reads release 1.1's models at 1.2 GHz times the block
+  wrongly.
 
 Outline and pins
 ----------------
@@ -49,7 +80,7 @@ Outline and pins
 The die is the block's outline. The core sits inside a margin that carries the
 M8 and M9 supply ring. Signal pins stand on the west and south edges only.
 
-.. list-table:: Outline (run 06, final DEF and LEF view)
+.. list-table:: Outline (run 11, final DEF and LEF view)
    :header-rows: 1
    :widths: 34 66
 
@@ -67,7 +98,7 @@ M8 and M9 supply ring. Signal pins stand on the west and south edges only.
      - (98.66, 164.16) to (139.70, 205.20) um, a 41.04 um square at the
        die's corner
    * - utilization
-     - 52.2% of the core at the floorplan, 57.0% routed (final report)
+     - 52.2% of the core at the floorplan, 57.5% routed (final report)
 
 The signal pins lie on the die edge, at x = 0 on the west and at y = 0 on the
 south. Each PE lane ``i``
@@ -75,7 +106,7 @@ has its 25 pins together, lane 0 southmost, and runs from south to north through
 ``pe_op_data[17i]`` to ``pe_op_data[17i+16]`` and then ``pe_wb_data[8i]`` to
 ``pe_wb_data[8i+7]``. The four handshake pins take a gap between lanes 7 and 8.
 
-.. list-table:: Signal pins (run 06, LEF view), in order along the edge
+.. list-table:: Signal pins (run 11, LEF view, unchanged since run 06), in order along the edge
    :header-rows: 1
    :widths: 10 8 54 28
 
@@ -170,9 +201,11 @@ Power
 The block's supply pins are its M9 straps and the M9 sides of its ring, all
 running north to south. Groups of four straps (VDD, VSS, VDD, VSS) stand over
 the macro columns and the strips and channels between them, and the power grid
-keeps each net's straps at most 25 um apart.
+keeps each net's straps at most 25 um apart. Since release 2.0 the groups stand
+at fixed places, those of release 1.1, and the grid script stops if the
+macros move so that a row or a macro column is no longer fed.
 
-.. list-table:: Supply pins on M9 (run 06, LEF view)
+.. list-table:: Supply pins on M9 (run 11, LEF view, unchanged since run 06)
    :header-rows: 1
    :widths: 30 70
 
@@ -205,7 +238,7 @@ the block alone on the workload at TT (0.7 V), fed at all its M9 pin shapes held
 ideal at the supply, since the configuration names no other sources. What the
 block used leaves the rest of the 2% to the top's grid down to these pins.
 
-.. list-table:: Static drop (run 06, sign-off ir and power)
+.. list-table:: Static drop (run 11, sign-off ir and power)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -216,13 +249,13 @@ block used leaves the rest of the 2% to the top's grid down to these pins.
      - 2%
      - 2%
    * - block, ideal M9 pins (estimate)
-     - 0.82% (5.7 mV)
-     - 0.64% (4.5 mV)
+     - 0.90% (6.3 mV)
+     - 0.71% (4.9 mV)
    * - left for the top's grid
-     - 1.18% (8.3 mV)
-     - 1.36% (9.5 mV)
+     - 1.10% (7.7 mV)
+     - 1.29% (9.1 mV)
    * - block power on the workload, TT (estimate)
-     - 87.8 mW, about 125 mA
+     - 94.9 mW, about 136 mA; 87.8 mW in releases 1.0 and 1.1
      -
 
 The drop and the power are estimates, because the macros' power comes from
@@ -247,7 +280,7 @@ asynchronous, and only the fill and drain FIFOs cross between them.
      - domain inside the block
    * - ``core_clk``
      - the PE array
-     - 0.937 ns
+     - 0.833 ns
      - 10 ns
      - core, PE ports, scan chains 2 to 15
    * - ``noc_clk``
@@ -276,7 +309,7 @@ have 3.0 ns outside, from zero.
      - ``core_clk``
      - 0 to 330 ps
      - 28 ps
-     - 579 ps
+     - 475 ps
    * - ``noc_fill_valid``, ``noc_fill_data``, ``noc_drain_ready`` in,
        ``noc_fill_ready``, ``noc_drain_valid``, ``noc_drain_data`` out
      - ``noc_clk``
@@ -298,14 +331,14 @@ have 3.0 ns outside, from zero.
      - own domain
      - 0 to 330 ps
      - 28 ps, 38 ps
-     - the release reaches the synchronizers within 937 ps
+     - the release reaches the synchronizers within 833 ps
 
 ``noc_drain_ready`` is the one input that drives logic before a register. It
 enables the drain output register in the same cycle.
 
-.. list-table:: Clock insertion at the registers (run 06 layout, final report, both modes)
+.. list-table:: Clock insertion at the registers (run 11 layout, final report, both modes)
    :header-rows: 1
-   :widths: 14 10 22 20 20 14
+   :widths: 13 9 18 18 18 12 12
 
    * - clock
      - corner
@@ -313,42 +346,56 @@ enables the drain output register in the same cycle.
      - spread, all registers
      - port registers from the mean
      - bound, 5% of the period
+     - mean insertion, releases 1.0 and 1.1
    * - ``core_clk``
      - SS
+     - 198.4 ps
+     - 33.7 ps
+     - 12.8 ps
+     - 41.7 ps
      - 217.2 ps
-     - 41.4 ps
-     - 14.2 ps
-     - 46.9 ps
    * - ``core_clk``
      - TT
+     - 154.3 ps
+     - 25.6 ps
+     - 9.2 ps
+     - 41.7 ps
      - 165.4 ps
-     - 33.6 ps
-     - 9.1 ps
-     - 46.9 ps
    * - ``core_clk``
      - FF
+     - 130.9 ps
+     - 21.7 ps
+     - 8.5 ps
+     - 41.7 ps
      - 137.4 ps
-     - 30.2 ps
-     - 9.7 ps
-     - 46.9 ps
    * - ``noc_clk``
      - SS
-     - 126.3 ps
-     - 12.1 ps
-     - 7.4 ps
+     - 161.8 ps
+     - 9.0 ps
+     - 4.9 ps
      - 62.5 ps
+     - 126.3 ps
    * - ``noc_clk``
      - TT
-     - 94.9 ps
-     - 10.4 ps
-     - 5.6 ps
+     - 124.9 ps
+     - 7.6 ps
+     - 4.3 ps
      - 62.5 ps
+     - 94.9 ps
    * - ``noc_clk``
      - FF
-     - 78.2 ps
-     - 10.4 ps
-     - 5.4 ps
+     - 105.1 ps
+     - 7.2 ps
+     - 3.9 ps
      - 62.5 ps
+     - 78.2 ps
+
+The mean insertion is taken midway between each register's early and late
+arrival. The SDC's 5% derates apply to the tree as to any cell, late on one end of a
+path and early on the other, and the common-path credit gives back only the
+part of the tree that both ends share. At SS the core clock reaches its
+registers 18.8 ps sooner than in releases 1.0 and 1.1, and the NoC clock 35.5
+ps later, since the tree was built again on the new placement (run 11).
 
 A top keeps the budgets only when its own interface registers are clocked at
 the block's mean arrival. Its clock tree must therefore reach the block's clock
@@ -359,13 +406,14 @@ counts in full.
 
 The flow repairs hold to 12 ps, on global routes and once more on the routed
 block, because a block's hold reads worse under a top's clock tree by the
-allowance in the hold table. The input ports also lean on the SDC's driving
+allowance in the hold table. The input ports lean little on the SDC's driving
 cell: in the session that writes the FF timing view, whose SDC leaves the
-driving cells out, the worst hold is +3.7 ps. The top's timing judges its own
+driving cells out, the worst hold is +13.4 ps, against +14.2 ps with them
+(+3.7 ps against +13.2 ps in releases 1.0 and 1.1). The top's timing judges its own
 drivers, since the Liberty views hold each input's hold time against its clock
 pin.
 
-.. list-table:: Hold (run 06)
+.. list-table:: Hold (run 11)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -373,20 +421,20 @@ pin.
      - SS
      - FF
    * - worst hold slack, sign-off
-     - +34.1 ps
-     - +13.2 ps
+     - +34.2 ps
+     - +14.2 ps
    * - left under a top's clock tree, 4 to 6 ps less
-     - +28.1 to +30.1 ps
-     - +7.2 to +9.2 ps
+     - +28.2 to +30.2 ps
+     - +8.2 to +10.2 ps
    * - worst hold slack without driving cells at the inputs, as in the
-       timing view session of FF
-     - \-
-     - +3.7 ps
+       timing view sessions
+     - +27.8 ps
+     - +13.4 ps
 
 Slack figures include the macros' paths, timed through their typical view with
-a 10% derate at every corner. The worst setup path of run 06 starts at
-``noc_drain_ready``, and the worst hold path at FF ends at
-``u_compress.writeback[46]`` from ``pe_wb_data[46]``.
+a 10% derate at every corner. The worst setup path of run 11 at SS starts at
+``noc_drain_ready``, +55.7 ps, and the worst hold path at FF is a scan link
+inside the issue buffer, +14.2 ps.
 
 Resets
 ------
@@ -465,7 +513,7 @@ ASAP7 scan flop has only its inverted output, so ``scan_out[i]`` repeats
 ``scan_in[i]`` after exactly the chain's length in cycles, inverted when that
 length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
 
-.. list-table:: Scan chains (run 06 layout)
+.. list-table:: Scan chains (run 11 layout)
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -479,8 +527,8 @@ length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
      - inverted
    * - 1
      - ``noc_clk``
-     - 627
-     - inverted
+     - 628
+     - as shifted in
    * - 2
      - ``core_clk``
      - 558
@@ -538,23 +586,25 @@ length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
      - 559
      - inverted
 
-In release 1.1 chain 1 has 628 flops and its ``scan_out`` is as shifted in
-(Release 1.1 section).
+In release 1.0 chain 1 had 627 flops and its ``scan_out`` was inverted; ECO 1
+added a register to it. Release 2.0 keeps the lengths of release 1.1, with
+other flops in each chain.
 
-Sign-off timed ``shift`` with +647 ps of setup slack. Its hold figures are
+Sign-off timed ``shift`` with +523 ps of setup slack at SS. Its hold figures are
 those of the hold table, whose worst path is a scan path.
 
 Views
 -----
 
-The views of release 1.0 lie under ``build/cbuf/views``, built by ``make
-views`` (part of ``make backend``) from the routed database. Those of release
-1.1 lie under ``build/cbuf_eco1/views``, built by ``make eco-backend`` from
-the ECO's routed database. Both are built by ``make signoff`` from a clean
-checkout. The abstract and the six Liberty models of each release are also
-committed, under ``views/1.0`` and ``views/1.1``, and each release's sign-off
-configuration compares the committed files with the rebuilt ones
-(``rebuilt``). The netlist, GDS and SPEF are not committed.
+The views of release 2.0 lie under ``build/cbuf/views``, built by ``make
+views`` (part of ``make backend`` and ``make signoff``) from the routed
+database. The abstract and the six Liberty models are also committed, under
+``views/2.0``, and the sign-off configuration ``signoff/cbuf_1200.toml``
+compares the committed files with the rebuilt ones (``rebuilt``). Each
+committed file starts with a comment that names its release and the script
+that wrote it. The netlist, GDS and SPEF are not committed. The views of
+releases 1.0 and 1.1 are committed under ``views/1.0`` and ``views/1.1``,
+and are rebuilt from their commits (releases section).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -606,9 +656,7 @@ configuration compares the committed files with the rebuilt ones
        in. Every ``-max`` holds at SS, and every ``-min`` at the corner that
        makes hold hardest (FF for inputs, SS for outputs). ``make views``
        compares each port's slack with the block's own SDC. The numbers are
-       resolved on the routed tree of the build that writes them; those of
-       release 1.1 were resolved in the clean ``make signoff`` of run 09 on
-       the ECO's database, and equal those of run 08.
+       resolved on the routed tree of the build that writes them.
 
 Scan shift is timed at the top from Liberty. Each corner has a shift-mode model,
 written in the same session and from the same SPEF as the functional model,
@@ -619,7 +667,7 @@ clock-to-output of ``scan_out`` against the block's own clock tree, while the
 shift paths inside the block stay signed off in the block.
 
 The model check's worst difference, the model's figure less the flat one,
-over both modes and every check of each port group (run 06 layout, ``make
+over both modes and every check of each port group (run 11 layout, ``make
 views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
 ``scan_en`` and ``test_mode`` are untimed on both sides.
 
@@ -636,25 +684,25 @@ views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
      - 0.00
      - 0.00
    * - ``noc_drain_data``
-     - +0.34
-     - +0.30
-     - +0.20
+     - +0.24
+     - +0.24
+     - +0.26
    * - ``noc_drain_ready``
      - 0.00
      - 0.00
      - 0.00
    * - ``noc_drain_valid``
-     - +0.16
-     - +0.17
-     - +0.19
+     - +0.09
+     - +0.18
+     - +0.08
    * - ``noc_fill_data``
      - +0.01
      - +0.01
      - -0.01
    * - ``noc_fill_ready``
-     - +0.33
+     - +0.10
      - +0.20
-     - +0.18
+     - +0.17
    * - ``noc_fill_valid``
      - 0.00
      - 0.00
@@ -668,33 +716,33 @@ views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
      - 0.00
      - 0.00
    * - ``pe_op_data``
-     - +0.30
-     - +0.32
-     - +0.37
+     - +0.24
+     - +0.25
+     - +0.38
    * - ``pe_op_valid``
-     - -0.10
-     - +0.14
-     - +0.22
+     - +0.13
+     - +0.24
+     - +0.20
    * - ``pe_wb_data``
      - +0.01
-     - -0.01
+     - +0.01
      - +0.01
    * - ``pe_wb_ready``
-     - +0.12
-     - +0.22
-     - +0.29
+     - -0.26
+     - +0.27
+     - +0.30
    * - ``pe_wb_valid``
      - 0.00
      - 0.00
      - 0.00
    * - ``scan_in``
-     - -0.01
      - 0.00
-     - -0.01
+     - 0.00
+     - 0.00
    * - ``scan_out``
-     - +0.43
-     - +0.45
-     - +0.35
+     - +0.44
+     - +0.36
+     - +0.36
 
 Two properties of the models matter at the top:
 
@@ -702,29 +750,31 @@ Two properties of the models matter at the top:
   already include them. The top must derate the instance by 5% on cell delays,
   as any cell, and must not add a check derate.
 * The arcs of ``core_rst_n`` and ``noc_rst_n`` count the clock latency of the
-  reset synchronizers (190 ps for ``core_rst_n`` at SS), although the SDC
-  bounds the release with that latency ignored. A top that applies a
-  latency-free bound through the model is optimistic by that much.
+  reset synchronizers (198 ps for ``core_rst_n`` at SS, midway between its
+  early and late arrival), although the SDC bounds the release with that
+  latency ignored. A top that applies a latency-free bound through the model
+  is optimistic by that much.
 
 What sign-off covered
 ---------------------
 
-The whole sign-off run with ``--record`` on commit c3d552a ended in
-``SIGNOFF PASS cbuf: 28 passed`` and gave the figures of run 06. The
-project's checks of the final layout passed on the same layout.
+The whole sign-off run of ``signoff/cbuf_1200.toml`` with ``--record`` on
+commit 439d4db ended in ``SIGNOFF PASS cbuf_1200: 29 passed`` and gave the
+figures of run 11. The project's checks of the final layout passed on the
+same layout.
 
-.. list-table:: Covered (run 06)
+.. list-table:: Covered (run 11)
    :header-rows: 1
    :widths: 34 66
 
    * - area
      - result
-   * - setup, ``func`` at SS
-     - +50.9 ps worst slack on extracted parasitics (estimate on macro paths)
+   * - setup, ``func`` at SS, 0.833 ns
+     - +55.7 ps worst slack on extracted parasitics (estimate on macro paths)
    * - hold at SS and FF, ``shift`` setup
      - in the hold table and the scan section
    * - NoC clock and crossings
-     - met, every crossing bounded to one core period
+     - met, every crossing bounded to one core period (0.833 ns)
    * - static drop and power
      - in the drop table
    * - DRC, LVS, routing
@@ -738,15 +788,17 @@ project's checks of the final layout passed on the same layout.
    * - own checks on the final layout
      - scan shift through all 16 chains, four-state simulation with no
        control output unknown after reset, the latency bench, SLVT share
-       2.8%, floorplan, layers, keep-out and pin sides, no 256x128 macro
+       4.4%, floorplan, layers, keep-out and pin sides, no 256x128 macro
    * - views
-     - the abstract's keep-out square and pin edges, and every timing model
+     - the abstract's keep-out square and pin edges, its pins, supply pins
+       and keep-out against release 1.1's abstract, and every timing model
        against the routed netlist with its SPEF (``make views``)
 
 Not covered:
 
 * Sign-off found nothing to judge in frozen, antenna (the kit has no antenna
-  rules), rebuilt, levels and faults.
+  rules), levels and faults, and the record check of run 11 compared
+  nothing, since it wrote the first ``cbuf_1200`` record.
 * Timing covers ``func`` and ``shift`` only. No mode times scan capture.
 * Sign-off does not compare the Liberty views with the layout. The
   project's own check does, at one point of each table (``make views``).
@@ -765,8 +817,8 @@ Known weaknesses
 * The FIFO reset handshake waits six NoC edges after a reset of both domains.
   That wait rests on the core clock rising at least once in every NoC cycle,
   which holds in both modes of this block.
-* Hold at FF is +13.2 ps on the block alone, and less again at inputs driven
-  faster than by the SDC's driving cell (hold table).
+* Hold at FF is +14.2 ps on the block alone, and +13.4 ps with inputs
+  driven faster than by the SDC's driving cell (hold table).
 * Flat timing across a hierarchy does not apply, since the block is one flat
   level.
 * The OVERLAP shapes of the abstract reach a top's placer only through a

@@ -204,8 +204,9 @@ makes in a fixed number of cycles. The drop grew with it.
 Clock insertion and skew
 ------------------------
 
-The mean insertion at the registers and the spread over all registers, from
-the flow's final report on extracted wires, for release 1.1 (run 08, whose
+The mean insertion at the registers, each taken midway between its early
+and late arrival, and the spread over all registers, from the flow's final
+report on extracted wires, for release 1.1 (run 08, whose
 tree is that of release 1.0) and release 2.0. Sign-off's ``clocks`` check
 reads 200.7 ps for the core clock's mean arrival at SS and 162.6 ps for the
 NoC clock's, with a port skew of 13.7 ps against its bound of 41.65 ps.
