@@ -28,7 +28,7 @@ Releases
      - ``core_clk``
      - views
    * - 2.0
-     - the README's release table
+     - 01eb15a
      - 0.833 ns (1.2 GHz)
      - ``views/2.0``; all views under ``build/cbuf/views`` after ``make
        backend`` on its commit

@@ -119,8 +119,17 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 33,924 cells, 57.5%
+   * - 12
+     - 01eb15a
+     - release 2.0, clean ``make signoff`` and ``--release``
+     - 0 (worst +55.7)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 33,924 cells, 57.5%
 
-Slack of runs 03 to 09 and 11 is the sign-off command's, on extracted
+Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
 to 09 are at 0.937 ns, runs 10 and on at 0.833 ns (the 1.2 GHz grade).
 ``signoff.csv`` holds the main figures of run 06 under ``cbuf``, those of
@@ -151,3 +160,4 @@ Records:
 * ``11_grade_1200_signoff.rst``: the layout of release 2.0 through routing
   and the whole sign-off at 0.833 ns, with clock insertion before and after
   and power beside release 1.1's.
+* ``12_release_2_0.rst``: release 2.0 from a clean checkout.
