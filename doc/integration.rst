@@ -492,8 +492,9 @@ after eca8337). Silicon starts from definite values and recovers.
 The interface sets no minimum low time beyond the pulse width of the
 synchronizer flops. No timing check covers that width, because the kit's
 Liberty gives the flop (``DFFASRHQNx1_ASAP7_75t_L``) no pulse-width limit on
-its reset pin. The benches drive core reset pulses of 200 ps up to one
-``core_clk`` cycle and NoC reset pulses of one ``noc_clk`` cycle. The reset
+its reset pin. The benches drive core reset pulses of 200 to 937 ps (the
+cases' own lengths) and of one ``core_clk`` cycle, and NoC reset pulses of
+one ``noc_clk`` cycle. The reset
 handshake between the two sides of each FIFO is internal. At the ports it shows
 only as ``noc_fill_ready`` held low, and ``noc_drain_valid`` carrying only the
 end of a cut response, until both FIFOs have cleared.

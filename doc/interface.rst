@@ -623,7 +623,8 @@ width. A reset reaches both domains through synchronizers that it clears
 asynchronously, so even a pulse that ends between two ``noc_clk`` edges
 lowers ``noc_fill_ready`` from the second ``noc_clk`` edge after its start
 until both FIFOs have cleared. A beat offered after that is taken only once
-the block can execute it. The bench uses pulses of one ``core_clk`` cycle and shorter.
+the block can execute it. The bench uses pulses of 200 to 937 ps and of
+one ``core_clk`` cycle.
 
 ``core_rst_n`` alone:
 

@@ -22,7 +22,10 @@ KINDS = {
 }
 MERGED_KINDS = ("fill", "wb", "op", "drain")
 
-CORE_PERIOD_PS = 937
+# The core resets of the cases last up to 937 ps, one core period of the 1.067 GHz grade in which the cases
+# were written. The cases are part of the sign-off bench and fixed, so the length stays; at 0.833 ns such a
+# pulse lasts 1.12 core cycles. The benches take the clock period from the design file, not from here.
+RESET_LOW_PS = 937
 STATUS_GAP_PS = 8000            # gap plus second fall of the last pair that keeps a status request
 
 # CREDIT POLICIES
@@ -957,18 +960,18 @@ def case_reset_core():
     host.write_lines(1, 200, [rng.getrandbits(128) for _ in range(16)])
     scenario.wait_idle()
 
-    scenario.core_reset(fall_ps=300, low_ps=CORE_PERIOD_PS, edges=both)
+    scenario.core_reset(fall_ps=300, low_ps=RESET_LOW_PS, edges=both)
     host.write_lines(1, 200, [header(READ_STATUS, 0, 0xE01)])
     host.read_lines(1, 200, 1)
     scenario.wait_idle()
 
     cut = [header(WRITE_LINES, 1, 202, 3)] + [header(READ_STATUS, 0, 0xE10 + beat) for beat in range(3)]
-    scenario.core_reset(cut, taken=3, fall_ps=1100, low_ps=CORE_PERIOD_PS, edges=both)
+    scenario.core_reset(cut, taken=3, fall_ps=1100, low_ps=RESET_LOW_PS, edges=both)
     host.write_lines(1, 205, [header(READ_STATUS, 0, 0xE18 + beat) for beat in range(2)])
     host.read_lines(1, 204, 3)
     scenario.wait_idle()
 
-    scenario.core_reset(fall_ps=60, low_ps=CORE_PERIOD_PS, edges=both)
+    scenario.core_reset(fall_ps=60, low_ps=RESET_LOW_PS, edges=both)
     issued = host.run(0, 12, 1, 0)
     if len(issued) < 4:
         raise ModelError("the run taken at the first edge of a core reset sends too few windows to show that it ran")
@@ -977,7 +980,7 @@ def case_reset_core():
     scenario.wait_idle()
     host.read_status()
 
-    scenario.core_reset(fall_ps=700, low_ps=CORE_PERIOD_PS, edges=both)
+    scenario.core_reset(fall_ps=700, low_ps=RESET_LOW_PS, edges=both)
     host.write_lines(1, 208, [header(READ_STATUS, 0, 0xE20 + beat) for beat in range(4)])
     host.read_lines(1, 208, 4)
     scenario.wait_idle()
@@ -988,7 +991,7 @@ def case_reset_core():
     scenario.wait_idle()
 
     cut = [header(WRITE_LINES, 1, 212, 4)] + [header(READ_STATUS, 0, 0xE30 + beat) for beat in range(4)]
-    scenario.core_reset(cut, taken=2, fall_ps=900, low_ps=CORE_PERIOD_PS, edges=both)
+    scenario.core_reset(cut, taken=2, fall_ps=900, low_ps=RESET_LOW_PS, edges=both)
     host.read_lines(1, 213, 3)
     scenario.wait_idle()
     host.read_status()
@@ -999,8 +1002,8 @@ def case_reset_core():
     # the other side has cleared and lose the beat it takes, so a status request, a write and a read follow each pair.
     for number, gap in enumerate(range(2000, 9500, 250)):
         for fall in (300, 900):
-            scenario.core_reset(fall_ps=fall, low_ps=CORE_PERIOD_PS, gap_ps=gap)
-            scenario.core_reset(fall_ps=(fall + 170 * number) % 1100 + 60, low_ps=CORE_PERIOD_PS)
+            scenario.core_reset(fall_ps=fall, low_ps=RESET_LOW_PS, gap_ps=gap)
+            scenario.core_reset(fall_ps=(fall + 170 * number) % 1100 + 60, low_ps=RESET_LOW_PS)
             host.read_status()
             host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
             host.read_lines(1, 240, 2)
@@ -1107,7 +1110,7 @@ def case_reset_drain():
     for taken in (5, 6):
         host.read_lines(0, 100, 20)
         response = scenario.last_event("drain") - 20
-        scenario.core_reset(drain_mark=response + taken, fall_ps=300, low_ps=CORE_PERIOD_PS)
+        scenario.core_reset(drain_mark=response + taken, fall_ps=300, low_ps=RESET_LOW_PS)
         host.read_status()
         scenario.wait_idle()
 
@@ -1119,7 +1122,7 @@ def case_reset_drain():
         host.read_lines(0, 100, 4, hold_after=0, hold_cycles=40, hold_ends=True)
         response = scenario.last_event("drain") - 4
         host.read_status()
-        scenario.core_reset(drain_mark=response + 4, fall_ps=fall, low_ps=CORE_PERIOD_PS)
+        scenario.core_reset(drain_mark=response + 4, fall_ps=fall, low_ps=RESET_LOW_PS)
         host.read_status()
         scenario.wait_idle()
 
@@ -1127,7 +1130,7 @@ def case_reset_drain():
     # The held beat must stay on the port unchanged through the reset and for 40 NoC cycles after it.
     for taken in (5, 0):
         host.read_lines(0, 120, 20, hold_after=taken, hold_cycles=40)
-        scenario.core_reset(drain_mark=scenario.last_event("drain_hold"), fall_ps=300, low_ps=CORE_PERIOD_PS)
+        scenario.core_reset(drain_mark=scenario.last_event("drain_hold"), fall_ps=300, low_ps=RESET_LOW_PS)
         host.read_status()
         scenario.wait_idle()
     host.read_lines(0, 100, 40)
@@ -1203,7 +1206,7 @@ def second_resets_in_hold(case, host, gaps):
     edge_choices = (scenario.FIRST_EDGE, scenario.SECOND_EDGE, scenario.FIRST_EDGE | scenario.SECOND_EDGE)
     for number, gap in enumerate(gaps):
         fall = (300, 600, 900, 1100)[number % 4]
-        low = (200, 450, 700, CORE_PERIOD_PS)[number // 4 % 4]
+        low = (200, 450, 700, RESET_LOW_PS)[number // 4 % 4]
         second_fall = (fall + 170 * number) % 1100 + 60
         for kind in range(4):
             line = 200 + 4 * ((number + kind) % 4)
