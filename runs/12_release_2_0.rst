@@ -112,6 +112,41 @@ wire length, clock insertion and skew before and after, power at TT beside
 release 1.1's, and the drop. The path families at 0.833 ns are in run 10;
 no RTL change was made, so there is no list after a change.
 
+Releases 1.0 and 1.1 against the current lock
+---------------------------------------------
+
+After the release run, clean checkouts of 5eceb86 (release 1.0) and
+7020703 (release 1.1), each beside the current lock with an empty build
+folder and an empty HOME, ran ``make signoff THREADS=8``: 19.2 and 37.0
+minutes, each ending with exit status 2. In every configuration the lock
+check was the only check that failed, and the record check compared all
+19 figures with that commit's ``signoff.csv``:
+
+.. code-block:: text
+
+   5eceb86:
+   FAIL  lock         2 of 3 items passed
+           fail files: 4 of 20 locked files are missing or changed: signoff/cbuf_1200.limits.toml,
+           tb/cbuf_tb_player.sv, tests/cases/reset_core.hex, tests/cases/reset_twice.hex
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL cbuf (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   7020703:
+   FAIL  lock         2 of 3 items passed
+           fail files: 4 of 20 locked files are missing or changed: signoff/cbuf_1200.limits.toml,
+           tb/cbuf_tb_player.sv, tests/cases/reset_core.hex, tests/cases/reset_twice.hex
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL cbuf (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults
+   FAIL  lock         1 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL cbuf_eco1 (not signed off): 30 passed; failed: lock; not applicable: antenna, levels, faults
+
+The own checks that each ``make signoff`` ran after its sign-off passed:
+scan shift through 16 chains (1382 cycles on release 1.0's layout, 1384 on
+ECO 1's), the floorplan check, the abstract and timing model checks, the
+naive and broken FIFO copies failing, and at 7020703 ``reset_twice`` failing
+on release 1.0 and all six reset cases passing 41 of 41 runs on the ECO.
+
 What the release does not cover
 -------------------------------
 
