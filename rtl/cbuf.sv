@@ -382,6 +382,7 @@ module cbuf
     cbuf_act_buf u_act (
       .clk              (core_clk),
       .rst_n            (core_reset_n),
+      .scan_en          (scan_en),
       .dec_prefix_ce    (dec_prefix_ce[B]),
       .dec_prefix_addr  (dec_prefix_addr),
       .dec_line_ce      (dec_line_ce[B]),

@@ -2,6 +2,7 @@
 module cbuf_act_buf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         dec_prefix_ce,
   input  logic [7:0]   dec_prefix_addr,
   input  logic         dec_line_ce,
@@ -49,12 +50,13 @@ module cbuf_act_buf (
   end
 
   cbuf_sram_256x64 u_prefix (
-    .clk   (clk),
-    .ce    (prefix_ce),
-    .we    (prefix_we),
-    .addr  (prefix_addr),
-    .wdata (prefix_wdata),
-    .rdata (prefix_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (prefix_ce),
+    .we      (prefix_we),
+    .addr    (prefix_addr),
+    .wdata   (prefix_wdata),
+    .rdata   (prefix_rdata)
   );
 
   // LINE STORE
@@ -86,21 +88,23 @@ module cbuf_act_buf (
   end
 
   cbuf_sram_256x64 u_line_lo (
-    .clk   (clk),
-    .ce    (lo_ce),
-    .we    (lo_we),
-    .addr  (lo_addr),
-    .wdata (lo_wdata),
-    .rdata (line_rdata[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lo_ce),
+    .we      (lo_we),
+    .addr    (lo_addr),
+    .wdata   (lo_wdata),
+    .rdata   (line_rdata[63:0])
   );
 
   cbuf_sram_256x64 u_line_hi (
-    .clk   (clk),
-    .ce    (hi_ce),
-    .we    (hi_we),
-    .addr  (hi_addr),
-    .wdata (hi_wdata),
-    .rdata (line_rdata[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (hi_ce),
+    .we      (hi_we),
+    .addr    (hi_addr),
+    .wdata   (hi_wdata),
+    .rdata   (line_rdata[127:64])
   );
 
   // ONE USER PER MACRO

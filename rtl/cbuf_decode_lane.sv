@@ -31,21 +31,23 @@ module cbuf_decode_lane
   assign delta_index = delta_we ? delta_addr : index_word[13:8];
 
   cbuf_sram_256x32 u_base (
-    .clk   (clk),
-    .ce    (in_valid || base_we),
-    .we    (base_we),
-    .addr  (base_index),
-    .wdata (base_wdata),
-    .rdata (base_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (in_valid || base_we),
+    .we      (base_we),
+    .addr    (base_index),
+    .wdata   (base_wdata),
+    .rdata   (base_rdata)
   );
 
   cbuf_sram_64x21 u_delta (
-    .clk   (clk),
-    .ce    (in_valid || delta_we),
-    .we    (delta_we),
-    .addr  (delta_index),
-    .wdata ({5'b0, delta_wdata}),
-    .rdata (delta_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (in_valid || delta_we),
+    .we      (delta_we),
+    .addr    (delta_index),
+    .wdata   ({5'b0, delta_wdata}),
+    .rdata   (delta_rdata)
   );
 
   always_ff @(posedge clk) begin

@@ -188,6 +188,54 @@ module cbuf_decompress (
     end
   end
 
+  // LINE READ STAGE
+
+  // The line read is decided in the offset stage and made from registers one cycle later, so
+  // that the line stores' clock gates see a registered select.
+  logic        read_clk;
+  logic        read_valid;
+  logic [1:0]  read_line;                  // line read of a window, by buffer
+  logic        read_buf;
+  logic        read_restart;
+  logic        read_advance;
+  logic [7:0]  read_address;
+  logic [31:0] read_pattern;
+  logic [4:0]  read_offset;
+  logic [5:0]  read_upper;
+
+  cbuf_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (offset_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_line <= 2'b00;
+    end else begin
+      read_valid <= offset_valid;
+      read_line[0] <= offset_valid & advance & ~offset_buf;
+      read_line[1] <= offset_valid & advance & offset_buf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offset_valid) begin
+      read_buf <= offset_buf;
+      read_restart <= offset_restart;
+      read_advance <= advance;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_address <= start_line + 8'd2;
+    read_pattern <= offset_pattern;
+    read_offset <= start_offset;
+    read_upper <= upper_offset;
+  end
+
   // LINE READ
 
   // A window that leaves its line reads the line after the next, so the gather always holds the
@@ -201,14 +249,14 @@ module cbuf_decompress (
   logic       restart_load1;
   logic       prime_ready;
 
-  assign window_read = offset_valid & advance;
-  assign restart_read0 = prime_wait & ~offset_valid;
+  assign window_read = read_line[0] | read_line[1];
+  assign restart_read0 = prime_wait & ~offset_valid & ~read_valid;
 
   always_comb begin
-    line_ce[0] = (window_read & ~offset_buf) | ((restart_read0 | restart_load0) & ~prime_target);
-    line_ce[1] = (window_read & offset_buf) | ((restart_read0 | restart_load0) & prime_target);
+    line_ce[0] = read_line[0] | ((restart_read0 | restart_load0) & ~prime_target);
+    line_ce[1] = read_line[1] | ((restart_read0 | restart_load0) & prime_target);
     if (window_read) begin
-      line_addr = start_line + 8'd2;
+      line_addr = read_address;
     end else begin
       line_addr = {7'd0, restart_load0};
     end
@@ -284,7 +332,7 @@ module cbuf_decompress (
 
   cbuf_clock_gate u_gate_align (
     .clk       (clk),
-    .enable    (offset_valid),
+    .enable    (read_valid),
     .scan_en   (scan_en),
     .gated_clk (align_clk)
   );
@@ -293,22 +341,22 @@ module cbuf_decompress (
     if (!rst_n) begin
       align_valid <= 1'b0;
     end else begin
-      align_valid <= offset_valid;
+      align_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (offset_valid) begin
-      align_buf <= offset_buf;
-      align_restart <= offset_restart;
-      align_advance <= advance;
+    if (read_valid) begin
+      align_buf <= read_buf;
+      align_restart <= read_restart;
+      align_advance <= read_advance;
     end
   end
 
   always_ff @(posedge align_clk) begin
-    align_pattern <= offset_pattern;
-    align_offset <= start_offset;
-    align_upper <= upper_offset;
+    align_pattern <= read_pattern;
+    align_offset <= read_offset;
+    align_upper <= read_upper;
   end
 
   // LINE GATHER

@@ -30,12 +30,13 @@ module cbuf_index_buf
     assign address = write_hit ? wr_pair[7:0] : rd_row[8:1];
 
     cbuf_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (read_hit[K] || write_hit),
-      .we    (write_hit),
-      .addr  (address),
-      .wdata (wr_data[64*PARITY +: 64]),
-      .rdata (bank_rdata[K])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (read_hit[K] || write_hit),
+      .we      (write_hit),
+      .addr    (address),
+      .wdata   (wr_data[64*PARITY +: 64]),
+      .rdata   (bank_rdata[K])
     );
   end
 

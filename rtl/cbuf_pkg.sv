@@ -11,7 +11,7 @@ package cbuf_pkg;
 
   // PIPELINE
   // Launch to activation register; the index read follows the launch by DECOMP_LATENCY - 3.
-  localparam int DECOMP_LATENCY = 5;
+  localparam int DECOMP_LATENCY = 6;
 
   // OPCODES
   localparam logic [3:0] OP_WRITE_INDEX  = 4'h1;

@@ -1,6 +1,7 @@
 // Single-port 64x21 memory behind the kit macro.
 module cbuf_sram_64x21 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -8,8 +9,20 @@ module cbuf_sram_64x21 (
   output logic [20:0] rdata
 );
 
+  // MACRO CLOCK
+  // The macro sees a clock edge only in a cycle that reads or writes it. ce stays on the
+  // macro as well, so a gate held open leaves its function as it was.
+  logic macro_clk;
+
+  cbuf_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_64x21 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
