@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan pdn scan global place report families picture equivalence ci-flow test credit-grid checks \
   check-faults check-memory-map ci reset-seeds formal \
-  signoff-ci scan-shift checks-final scan-shift-final times clean FORCE
+  signoff-ci scan-shift checks-final scan-shift-final macro-selects times clean FORCE
 
 THREADS ?= 4
 BUILD ?= build/cbuf
@@ -161,28 +161,51 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 
 # BENCHES
 # The project's own testbenches, besides the sign-off bench. A run passes only when BENCH
-# PASS is among its last lines, since a two-state build prints its report after it.
+# PASS is among its last lines, since a two-state build prints its report after it. The macro
+# clock check's lines, which also come after it, are left out of that count.
 #
 # Every bench of the RTL binds the FIFO reset handshake check into both FIFOs. It prints a line
 # for each FIFO at the end, and a run without both lines, or with an early hold end or a fault of
 # the check in them, fails. The sign-off bench does not carry it, since that bench may not reach
 # inside the design and also runs on netlists, which have no FIFO module.
+#
+# The macro clock check is bound into every memory wrapper in the same way. In each core cycle
+# its macro's clock must rise once if the wrapper's ce or scan_en is high and not at all if
+# neither is, and a run fails without a line of 0 faults for each of the 18 macros.
 TEST_DIR = $(REPORTS)/test
 VERIF_DIR = $(BUILD)/verif
 BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv \
   tb/models/ICGx2_ASAP7_75t_L.sv
-BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv
+BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv tb/cbuf_macro_clock_check.sv
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/cbuf_tb_player.sv $(BENCH_CHECKS)
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "core_clk"))')
 
+BENCH_TAIL = grep -v -e '^macro clock check ' -e '^macro selects '
+
 define bench_passed
-	@tail -n 8 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; echo "$@ does not end in BENCH PASS"; exit 1; }
+	@$(BENCH_TAIL) $@ | tail -n 8 | grep -qx 'BENCH PASS' || { tail -20 $@; echo "$@ does not end in BENCH PASS"; exit 1; }
 endef
 
 define handshake_checked
 	@for fifo in u_fill_fifo u_drain_fifo; do \
 	  grep -q "^reset handshake check .*\.$$fifo: .*, 0 early, 0 faults$$" $@ || { grep -e 'hold fell' -e "check .*\.$$fifo" $@ \
 	    | head -5; echo "$@ has no clean reset handshake check of $$fifo"; exit 1; }; done
+endef
+
+MACRO_MEMORIES = $(foreach bank,0 1 2 3,u_index.g_bank[$(bank)].u_bank) \
+  $(foreach lane,0 1 2 3,g_lane[$(lane)].u_lane.u_base g_lane[$(lane)].u_lane.u_delta) \
+  $(foreach act,0 1,g_act[$(act)].u_act.u_prefix g_act[$(act)].u_act.u_line_lo g_act[$(act)].u_act.u_line_hi)
+MACRO_CLEAN = [1-9][0-9]* cycles, [0-9]* selects, [0-9]* edges, 0 faults$$
+
+# Any line of the check besides the clean ones is an error line, so the count of all its lines
+# must equal the number of macros.
+define macro_clock_checked
+	@for memory in $(foreach memory,$(MACRO_MEMORIES),'$(memory)'); do \
+	  pattern=$$(printf '%s' "$$memory" | sed 's/[].[]/\\&/g'); \
+	  grep -q "^macro clock check cbuf\.$$pattern: "'$(MACRO_CLEAN)' $@ \
+	    || { echo "$@ has no clean macro clock check of $$memory"; exit 1; }; done
+	@[ "$$(grep -c 'macro clock check ' $@)" = $(words $(MACRO_MEMORIES)) ] || { grep 'macro clock check ' $@ \
+	  | grep -v '$(MACRO_CLEAN)' | head -5 || true; echo "$@ shows faults of the macro clock check or lines of other memories"; exit 1; }
 endef
 
 # $(call bench_build,NAME,TOP,SOURCES,OPTIONS)
@@ -204,10 +227,11 @@ $(TEST_DIR)/latency.log: $(VERIF_DIR)/latency/Vcbuf_latency_tb tests/cases/laten
 	$< +case=latency +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1
 	$(bench_passed)
 	$(handshake_checked)
+	$(macro_clock_checked)
 
 # DEPTH BENCH
 # The issue buffer must hold at depth 2 under any credit pattern. With every credit back at
-# e = 4 the operand port must keep full rate at depth 6 and fall short at depth 5. The grid of
+# e = 4 the operand port must keep full rate at depth 7 and fall short at depth 6. The grid of
 # depths and delays is measured by make credit-grid, outside CI.
 GRID_DEPTHS = 2 3 4 5 6 7 8
 GRID_DELAYS = 0 1 2 3 4 5
@@ -222,11 +246,12 @@ $(TEST_DIR)/depth$(1)_%.log: $(VERIF_DIR)/depth$(1)/Vcbuf_depth_tb tests/cases/%
 	$$< +test=$$* +rate=$(2) +period_ns=$(BENCH_PERIOD_NS) > $$@ 2>&1
 	$$(bench_passed)
 	$$(handshake_checked)
+	$$(macro_clock_checked)
 endef
 
 $(eval $(call depth_run,2,free))
-$(eval $(call depth_run,5,short))
-$(eval $(call depth_run,6,full))
+$(eval $(call depth_run,6,short))
+$(eval $(call depth_run,7,full))
 
 credit-grid: $(REPORTS)/credit_grid.txt
 	@cat $<
@@ -240,7 +265,8 @@ $(REPORTS)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$(d
 	    $(VERIF_DIR)/depth$$depth/Vcbuf_depth_tb +test=workload +credit_delay=$$delay +rate=free \
 	      +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
 	    rate=$$(sed -n 's/^FIGURE op_per_kcycle //p' $$log); \
-	    tail -n 8 $$log | grep -qx 'BENCH PASS' && [ -n "$$rate" ] || { echo "$$log: no passing run" >&2; exit 1; }; \
+	    $(BENCH_TAIL) $$log | tail -n 8 | grep -qx 'BENCH PASS' && [ -n "$$rate" ] \
+	      || { echo "$$log: no passing run" >&2; exit 1; }; \
 	    printf '  %-6s' $$rate; done; echo; done; } > $@.new
 	mv $@.new $@
 
@@ -286,6 +312,7 @@ $(TEST_DIR)/jitter/$(1)_seed$(2).log: $(VERIF_DIR)/jitter/Vcbuf_tb tests/cases/$
 	$$< +test=$(1) +jitter_seed=$(2) +period_ns=$(BENCH_PERIOD_NS) > $$@ 2>&1 || { tail -5 $$@; exit 1; }
 	$$(bench_passed)
 	$$(handshake_checked)
+	$$(macro_clock_checked)
 endef
 
 $(foreach case,$(JITTER_CASES),$(foreach seed,$(JITTER_SEEDS),$(eval $(call jitter_run,$(case),$(seed)))))
@@ -295,6 +322,7 @@ $(TEST_DIR)/plain/%.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/%.hex
 	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1 || { tail -5 $@; exit 1; }
 	$(bench_passed)
 	$(handshake_checked)
+	$(macro_clock_checked)
 
 # Every seed must end in BENCH FAIL in at least one case. A run without a verdict fails the target.
 $(TEST_DIR)/naive_fifo.log: $(VERIF_DIR)/naive_fifo/Vcbuf_tb $(foreach case,$(NAIVE_CASES),tests/cases/$(case).hex)
@@ -302,7 +330,7 @@ $(TEST_DIR)/naive_fifo.log: $(VERIF_DIR)/naive_fifo/Vcbuf_tb $(foreach case,$(NA
 	for seed in $(JITTER_SEEDS); do failed=0; for case in $(NAIVE_CASES); do \
 	    log=$(TEST_DIR)/naive_fifo/$${case}_seed$$seed.log; \
 	    $< +test=$$case +jitter_seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
-	    verdict=$$(tail -n 8 $$log | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' || echo 'no verdict'); \
+	    verdict=$$($(BENCH_TAIL) $$log | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' || echo 'no verdict'); \
 	    echo "seed $$seed $$case: $$verdict"; \
 	    [ "$$verdict" != 'no verdict' ] || { tail -20 $$log; exit 1; }; \
 	    [ "$$verdict" = 'BENCH PASS' ] || failed=1; done; \
@@ -360,24 +388,91 @@ $(TEST_DIR)/drain_room.log: $(VERIF_DIR)/room_over/Vcbuf_tb $(VERIF_DIR)/room_un
 	  || { echo "reset_drain fails the drain room copies for another reason"; exit 1; }
 	echo "reset_drain fails with the drain room one entry over and one under" > $@
 
+# MACRO CLOCK GATE
+# The macro clock check must fail on copies of the 256x64 wrapper whose gate is held open, or shut
+# in the cycles that write. The workload runs on past the check's errors, each copy must show its
+# own fault, and the 256x32 and 64x21 macros, whose wrappers are not copied, must stay clean. The
+# open gate keeps every port check passing, since the macro still takes ce.
+GATE_FAULTS = open drop
+GATE_MESSAGE_open = macro clock edge at .* in the unselected cycle at
+GATE_MESSAGE_drop = no macro clock edge in the selected cycle at
+GATE_SOURCES = $(filter-out rtl/cbuf_sram_256x64.sv,$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv $(BENCH_CHECKS)
+
+$(foreach fault,$(GATE_FAULTS),\
+  $(eval $(call bench_build,gate_$(fault),cbuf_tb,$(GATE_SOURCES) $(VERIF_DIR)/gate_$(fault)/cbuf_sram_256x64.sv)))
+
+$(STAMPS)/bench_gate_open.sha: $(VERIF_DIR)/gate_open/cbuf_sram_256x64.sv
+$(STAMPS)/bench_gate_drop.sha: $(VERIF_DIR)/gate_drop/cbuf_sram_256x64.sv
+
+$(VERIF_DIR)/gate_%/cbuf_sram_256x64.sv: rtl/cbuf_sram_256x64.sv tests/cases/macro_clock_gate.py
+	python3 tests/cases/macro_clock_gate.py --rtl $< --fault $* --out $@
+
+$(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
+	@mkdir -p $(TEST_DIR)
+	$< +test=workload +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+100000 > $@.new 2>&1 || true
+	@grep -q 'macro clock check cbuf\.[^ ]*: $(GATE_MESSAGE_$*)' $@.new \
+	  || { tail -20 $@.new; echo "the macro clock check misses the $* gate"; exit 1; }
+	@[ "$$(grep -c '^macro clock check [^ ]*: [0-9]* cycles' $@.new)" = $(words $(MACRO_MEMORIES)) ] \
+	  && [ "$$(grep -c 'macro clock check cbuf\.g_lane' $@.new)" = $(words $(filter g_lane%,$(MACRO_MEMORIES))) ] \
+	  && [ "$$(grep -c '^macro clock check cbuf\.g_lane[^ ]*: $(MACRO_CLEAN)' $@.new)" = \
+	    $(words $(filter g_lane%,$(MACRO_MEMORIES))) ] \
+	  || { grep '^macro clock check' $@.new; echo "the $* gate is not found in the 256x64 macros alone"; exit 1; }
+	echo "the macro clock check fails the $* gate: $$(grep -c 'macro clock check cbuf\.[^ ]*: $(GATE_MESSAGE_$*)' $@.new)" \
+	  "faults in $$(grep -c '^macro clock check .*, [1-9][0-9]* faults$$' $@.new) macros" >> $@.new
+	mv $@.new $@
+
 # Every run takes the grade's core period, so each is made again when the design file changes.
-BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth6_workload.log \
-  depth5_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt) \
-  $(JITTER_LOGS) $(PLAIN_LOGS) $(REPORTS)/credit_grid.txt
+BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
+  depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
+  gate_open.log gate_drop.log macro_selects.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(REPORTS)/credit_grid.txt
 
 $(BENCH_RUNS): $(DESIGN_FILE)
 
-test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth6_workload.log \
-  depth5_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
-  $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log
+test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
+  depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
+  $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' \
-	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log,$^)
-	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log
+	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log,$^)
+	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
+	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log
+
+# MACRO SELECTS
+# Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,
+# against the macro-cycles of the window. Outside CI.
+SELECT_FROM_NS = 287.0
+SELECT_TO_NS = 412.0
+
+macro-selects: $(REPORTS)/macro_selects.txt
+	@cat $<
+
+$(TEST_DIR)/macro_selects.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/workload.hex
+	@mkdir -p $(TEST_DIR)
+	$< +test=workload +period_ns=$(BENCH_PERIOD_NS) +select_from_ns=$(SELECT_FROM_NS) +select_to_ns=$(SELECT_TO_NS) \
+	  > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(bench_passed)
+	$(handshake_checked)
+	$(macro_clock_checked)
+
+$(REPORTS)/macro_selects.txt: $(TEST_DIR)/macro_selects.log
+	awk -v memories='$(MACRO_MEMORIES)' -v period=$(BENCH_PERIOD_NS) \
+	  '/^macro selects / { selects[$$3] = $$9; cycles[$$3] = $$11; window = $$5 " to " $$7 } \
+	  END { count = split(memories, memory, " "); \
+	    printf "workload at %s ns, selects in the cycles whose rising edge is from %s ns\n\n", period, window; \
+	    printf "%-34s %8s %8s\n", "macro", "selects", "cycles"; \
+	    for (i = 1; i <= count; i++) { name = "cbuf." memory[i]; \
+	      if (!(name in selects)) { print name " has no select count"; exit 1 } \
+	      printf "%-34s %8d %8d\n", name, selects[name], cycles[name]; \
+	      total += selects[name]; macro_cycles += cycles[name] } \
+	    if (macro_cycles == 0) { print "the window holds no cycle"; exit 1 } \
+	    printf "%-34s %8d %8d  %.1f%% of macro-cycles\n", "total", total, macro_cycles, 100 * total / macro_cycles }' \
+	  $< > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
 
 # RESET SEEDS
 # The reset cases on the jittered bench with seeds 1 to 40 and on plain synchronizers, three runs
 # at a time. The runs go on past the errors of the reset handshake check, so that the summary
-# counts its early hold ends, and the target fails on any run that does not pass or has no verdict.
+# counts its early hold ends, and the target fails on any run that does not pass or has no verdict,
+# or lacks a clean macro clock check of each memory.
 RESET_CASES = reset_both reset_pairs reset_twice reset_core reset_noc reset_drain
 RESET_SEEDS = $(shell seq 1 40)
 RESET_JOBS = 3
@@ -402,6 +497,7 @@ $(TEST_DIR)/xcheck.log: $(STAMPS)/bench_xcheck.sha
 	$(FOUR_STATE_SIM) cbuf_xcheck_tb $(BENCH_SOURCES) tb/cbuf_xcheck_tb.sv +test=xcheck +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1
 	$(bench_passed)
 	$(handshake_checked)
+	$(macro_clock_checked)
 
 $(TEST_DIR)/cases.log: model/cbuf_model.py model/gen_cases.py $(wildcard tests/cases/*.hex)
 	@mkdir -p $(TEST_DIR)

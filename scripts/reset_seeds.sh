@@ -56,17 +56,26 @@ start=$(date +%s)
 elapsed=$(( $(date +%s) - start ))
 
 # VERDICTS
-# A run passes when it ends in BENCH PASS with exit status 0 and both FIFOs report a clean check.
+# A run passes when it ends in BENCH PASS with exit status 0, both FIFOs report a clean check
+# and each of the 18 memories a clean clock check. The clock check's own lines come after
+# the verdict, so they are left out of the run's tail.
+MEMORIES=18
+
+run_tail() {
+  grep -v -e '^macro clock check ' -e '^macro selects ' "$1" | tail -n 12
+}
+
 verdict() {
   local log=$1 status=$2
-  local clean
-  if ! tail -n 12 "$log" | grep -qx -e 'BENCH PASS' -e 'BENCH FAIL'; then
+  local clean clocks
+  if ! run_tail "$log" | grep -qx -e 'BENCH PASS' -e 'BENCH FAIL'; then
     echo "no verdict"
     return
   fi
   clean=$(grep -c '^reset handshake check .*, 0 early, 0 faults$' "$log" || true)
-  if tail -n 12 "$log" | grep -qx 'BENCH PASS' && [ "$status" = 0 ] && [ "$clean" = 2 ] \
-    && ! grep -q 'hold fell at' "$log"; then
+  clocks=$(grep -cE '^macro clock check [^ ]+: [1-9][0-9]* cycles, [0-9]+ selects, [0-9]+ edges, 0 faults$' "$log" || true)
+  if run_tail "$log" | grep -qx 'BENCH PASS' && [ "$status" = 0 ] && [ "$clean" = 2 ] \
+    && [ "$clocks" = $MEMORIES ] && ! grep -q 'hold fell at' "$log"; then
     echo "pass"
   else
     echo "fail"
@@ -84,7 +93,7 @@ for case in $cases; do
     status=$(cat "$out/$name.status" 2> /dev/null || echo missing)
     result=$(verdict "$log" "$status")
     early=$(grep -c 'hold fell at' "$log" || true)
-    bench=$(tail -n 12 "$log" | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' || echo '-')
+    bench=$(run_tail "$log" | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' || echo '-')
     printf '%-22s %-10s exit %-7s %-10s %3d early hold ends\n' "$name" "$result" "$status" "$bench" "$early"
     if [ "$result" = pass ]; then
       passed=$((passed + 1))
