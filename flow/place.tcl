@@ -2,6 +2,28 @@ set load_db $::env(STAGE_INPUT)
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] timing_setup.tcl]
 
+# MEMORY CLOCK GATES
+# Each memory's clock gate stands 3 um out from the memory's clock pin, on its pin edge, so
+# that every gated clock net is short and alike. The gate is an ICGx3, which drives the
+# memory's clock pin about 18 ps faster than the ICGx2 of the other gates at SS, so that the
+# memories keep the clock arrival that the tree script aims at.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} {
+    continue
+  }
+  set pin [$memory findITerm clk]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  $gate swapMaster $memory_gate
+  lassign [$pin getAvgXY] found x y
+  set side [expr {[$memory getOrient] eq "MY" ? 3 : -3}]
+  $gate setLocation [expr {$x + $side * $dbu}] $y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
 estimate_parasitics -placement
 
 # DESIGN RULES
