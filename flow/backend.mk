@@ -239,7 +239,41 @@ $(FINAL_EQ_DIR)/verdict.txt: $(STAMPS)/final_equivalence.sha
 	  > $(LOGS)/final_equivalence.log 2>&1 || { tail -5 $(LOGS)/final_equivalence.log; exit 1; }
 	tail -1 $(LOGS)/final_equivalence.log > $@
 
-backend: $(BUILD)/final.gds views final-report final-picture final-maps hold-buffers final-equivalence
+# FLOW POWER ESTIMATE
+# The workload on the final netlist, with cell models made from the Liberty files, records the
+# activity of every net over the whole run, and the flow's power report reads it at TT on the
+# extracted wires. Sign-off measures power over the sustained run only, so this gives the
+# whole workload's average, as the flow's estimate.
+ACTIVITY_DIR = $(BUILD)/activity
+ACTIVITY_SOURCES = $(ACTIVITY_DIR)/cells.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+  tb/models/fakeram7_64x21.sv $(BUILD)/final.v tb/cbuf_tb_player.sv tb/cbuf_tb.sv tb/cbuf_activity_tb.sv
+
+.PHONY: flow-power
+
+flow-power: $(REPORTS)/final_power.txt
+	@sed -n '/^Group/,/^Total/p' $<
+
+$(ACTIVITY_DIR)/cells.sv: $(BUILD)/final.odb scripts/scan_shift_bench.py
+	python3 scripts/scan_shift_bench.py --netlist $(BUILD)/final.v --out $(ACTIVITY_DIR) $(LIB_FILES_SS) \
+	  > $(LOGS)/activity_cells.log 2>&1 || { tail -5 $(LOGS)/activity_cells.log; exit 1; }
+
+$(ACTIVITY_DIR)/obj/Vcbuf_activity_tb: $(ACTIVITY_SOURCES)
+	$(BENCH_BUILD) --trace --trace-underscore --top-module cbuf_activity_tb -Mdir $(ACTIVITY_DIR)/obj $(ACTIVITY_SOURCES) \
+	  > $(LOGS)/activity_build.log 2>&1 || { tail -20 $(LOGS)/activity_build.log; exit 1; }
+	touch $@
+
+$(ACTIVITY_DIR)/workload.log: $(ACTIVITY_DIR)/obj/Vcbuf_activity_tb tests/cases/workload.hex
+	$< +test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$(ACTIVITY_DIR)/workload.vcd > $@ 2>&1
+	$(bench_passed)
+
+$(REPORTS)/final_power.txt: $(ACTIVITY_DIR)/workload.log flow/power_report.tcl $(VIEWS)/cbuf_TT.spef
+	STAGE_INPUT=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/cbuf_TT.spef POWER_VCD=$(ACTIVITY_DIR)/workload.vcd \
+	  POWER_SCOPE=cbuf_activity_tb/bench/dut $(PLACE_ROUTE) -log $(LOGS)/final_power.log flow/power_report.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/final_power.log; exit 1; }
+	sed -n '/^Annotated/,$$p' $(LOGS)/final_power.log > $@
+	@grep -q '^Total ' $@ || { echo "$@ has no total"; exit 1; }
+
+backend: $(BUILD)/final.gds views final-report final-picture final-maps hold-buffers final-equivalence flow-power
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own sign-off scripts.

@@ -239,14 +239,14 @@ def chains(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitching step")
+    parser.add_argument("--chains", help="scan_chains.txt of the stitching step; without it, the cell models alone")
     parser.add_argument("--out", required=True, help="folder for the cell models and the chain table")
     parser.add_argument("liberty", nargs="+")
     arguments = parser.parse_args()
 
     try:
         cells = read(arguments.netlist)
-        table = chains(arguments.chains)
+        table = chains(arguments.chains) if arguments.chains else []
     except Unreadable as error:
         sys.exit(f"scan_shift_bench: {error}")
     wanted = {cell for cell in cells.counts if not MACRO.match(cell)}
@@ -263,9 +263,10 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "cells.sv").write_text("`timescale 1ns/1ps\n\n" + "\n\n".join(models[cell] for cell in sorted(models)) + "\n")
-    with open(out / "chains.txt", "w") as file:
-        for chain, clock, length in table:
-            file.write(f"{chain} {length} {clock}\n")
+    if arguments.chains:
+        with open(out / "chains.txt", "w") as file:
+            for chain, clock, length in table:
+                file.write(f"{chain} {length} {clock}\n")
     print(f"{len(models)} cell models and {len(table)} chains written to {out}")
 
 
