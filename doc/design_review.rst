@@ -425,3 +425,87 @@ of 6 and 5 of 5 cycles, the NoC port path, which the core clock does not
 touch, the crossing bounds at 0.833 ns, the six-edge reset wait, which
 gains margin with a faster core clock, the PE port budgets, which leave
 475 ps inside the block, and power and IR at the higher clock.
+
+Power recovery, release 2.1
+---------------------------
+
+The plan for release 2.1, which gates each memory's clock with its select
+and measures power over the workload's sustained run against a goal of
+95.0 mW, was reviewed against the requirements, the locked limits and
+release 2.0 as landed. The reviewer found these faults, each fixed before
+the layout of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - The tree script hung each memory's clock pin on a buffer of its own,
+       one level above the nearest leaf, about 15 ps ahead of the
+       registers. A gate in the wrapper either stops that step, since the
+       gate's output net has no leaf buffer, or takes the buffer's place,
+       and an ICGx2 on a memory pin takes 88.5 ps at SS against the
+       buffer's 38.4 ps. The memories would then clock about 50 ps late:
+       the delta-table family (+50.6 ps after the tree) fails, and hold at
+       the memory inputs needs some 200 more buffers, with 106 left under
+       the cap of 2,500.
+     - serious
+     - The memories keep 2.0's arrival. Each gate is an ICGx3 at its
+       memory's clock pin, marked as a leaf of the tree, so the tree
+       balances the memory behind it and the gate is clocked one gate delay
+       earlier. Each gate enable then has about 87 ps less than its
+       ``ce_in`` had, so the read line stores' select (``offset_valid &
+       advance``, +41.1 ps after the tree in run 10) is registered a cycle
+       ahead in a decompressor stage of its own. F goes from 6 to 7, and
+       the latencies stay at 5 of 6 and 5 of 5.
+          - run 14: on the routed layout the memories lie 12.5 ps ahead to
+       8.5 ps after the registers' mean at SS, every gate enable has
+       +265 ps or more, 2,162 hold buffers, sign-off slack; the depth
+       bench (full rate at depth 7, short at 6) and the latency bench
+   * - 31
+     - The plan's example cut, one prefix write for two writebacks, loses
+       the held even word when it is the last window of an output, with an
+       odd writeback count or an overflow at an odd window (with 96-bit
+       payloads, window 341 is the first misfit). The buffer then never
+       closes and the fill port deadlocks, or it closes with a stale prefix
+       row.
+     - serious
+     - Release 2.1 does not pair the prefix writes: the power goal is met
+       without that cut (run 14), so the compressor writes each prefix word
+       as in 2.0. Any later pairing must still write the held even word
+       alone when it is the output's last accepted window.
+     - the own case ``prefix_last``: outputs with an odd writeback count and
+       with an overflow at an odd window, the last prefix word read back
+   * - 32
+     - The goal's margin rests on the read line stores' exact select.
+       Gating saves about 14.4 mW, to about 91.7 mW, and 3.3 mW of it comes
+       from those two stores. A coarse select such as ``offset_valid``,
+       high in 98% of the window's cycles, leaves about 95.0 mW.
+     - minor
+     - The select stays exact (``offset_valid & advance``, registered).
+       The prefix cut, about 3.2 mW, stays in reserve.
+     - sign-off power in the window, 91.55 mW, and the per-memory table
+       (run 14)
+   * - 33
+     - The two idle index banks give about 6.5 mW of the window's saving,
+       but only because the locked workload loads no indices while it
+       streams. In operation the next run's indices load into the other
+       half during the stream.
+     - minor
+     - The integration notes say so.
+     - integration notes
+
+The reviewer worked these cases and found them sound: every select but the
+read line stores' comes from a register; the gate model latches its enable
+while the clock is low, so the gate cannot glitch; a reset reaches no
+``ce`` through logic; ``scan_en`` opens every gate in ``shift``; the
+per-memory clock power (3.23 mW, 1.345 pJ an edge, both edges) and the
+select counts; the window, which lies inside both the operand and the
+writeback span with no NoC traffic, also after a one-cycle shift; F of 7
+with unchanged latencies; and the gate's slew at the memory's clock pin,
+which sign-off leaves out of its 60 ps check.

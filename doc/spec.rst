@@ -118,6 +118,20 @@ each window reads its own row in its own cycle, and consecutive windows
 alternate between the even and odd bank of a half. A WRITE_INDEX beat writes
 the even and the odd bank in one cycle.
 
+Each wrapper clocks its macro through a clock gate of its own
+(``cbuf_clock_gate``, instance ``u_gate``) whose enable is the macro's
+``ce`` and whose test enable is ``scan_en``. The macro thus sees a rising
+clock edge only in a cycle in which it reads or writes, and in every cycle
+while ``scan_en`` is 1. ``ce`` still drives the macro's ``ce_in``, so the
+macro's function does not rest on the gate alone. Every gate enable comes
+from a register through a few gates: the command unit's write enables, the
+stream controller's launch and index read, the lanes' read valid, the
+compressor's write enables and the decompressor's line read register. The
+kit's macro model charges 1.345 pJ on every clock edge, both edges, which
+is 3.23 mW a macro at 1.2 GHz whether or not the macro is selected, so the
+gates take about a quarter off the memories' clock power in the sustained
+run (run 14).
+
 The macros' Verilog models in the kit OR each write into the old word, so
 the project simulates each shape with its own model (``tb/models``), with
 the kit's pins, in which a write replaces the word. As in the kit's model,
@@ -607,12 +621,18 @@ and the table macro's address setup share one period.
 Activation path
 ---------------
 
-The decompressor is launched ``DECOMP_LATENCY`` cycles (5) before its
-window reaches the mask stage, that is two cycles before the index read.
+The decompressor is launched ``DECOMP_LATENCY`` cycles (6) before its
+window reaches the mask stage, that is three cycles before the index read.
 Its stages are the prefix read, the window size from the prefix word and
-the dictionary, the offset recurrence with the line read, the align of the
-two gathered lines to the window's first nibble, and the field select and
-pattern expansion into the activation register.
+the dictionary, the offset recurrence, the line read, the align of the two
+gathered lines to the window's first nibble, and the field select and
+pattern expansion into the activation register. The line read has a stage
+of its own so that the line stores' select comes from a register: the
+offset stage decides the read (``offset_valid & advance``) and registers it
+with the line address, and the next stage drives ``line_ce`` and
+``line_addr`` from those registers. Decided in the offset stage itself, the
+select kept 41 ps at SS after the tree (run 10), and a clock gate enable
+needs about 87 ps more than a macro's ``ce_in``.
 
 The offset recurrence is the one loop that must close in a cycle. It adds
 the 5-bit nibble offset and the window size (0 to 32, precomputed one stage
@@ -645,32 +665,33 @@ and K the credits held. Every window in flight ends either in the issue
 buffer or on the port with a credit, so the buffer cannot overflow when
 the PE array stops returning credits.
 
-At one window a cycle, F holds the six windows launched in the six cycles
-before the decision, since a window leaves the mask-and-issue register six
-cycles after its launch. The PE array returns the credit of a window taken
+At one window a cycle, F holds the seven windows launched in the seven
+cycles before the decision, since a window leaves the mask-and-issue
+register seven cycles after its launch. The PE array returns the credit of a window taken
 in cycle ``s`` in cycle ``s + 1 + e``, where ``e`` is its extra delay. The
 credit is counted again ``3 + e`` cycles after the window left the output
 register, so K settles at ``5 - e`` of the eight credits. The rule then
-reads ``0 + 6 + 1 <= ISSUE_DEPTH + 5 - e``, and full rate needs
-``ISSUE_DEPTH >= 2 + e``. The credits alone allow ``e`` up to 4, eight
+reads ``0 + 7 + 1 <= ISSUE_DEPTH + 5 - e``, and full rate needs
+``ISSUE_DEPTH >= 3 + e``. The credits alone allow ``e`` up to 4, eight
 credits for a loop of ``4 + e`` cycles, and the interface promises full
-rate up to that delay. So the smallest depth that keeps it is 6. The issue
-buffer fills only when credits stop.
+rate up to that delay. So the smallest depth that keeps it is 7, within
+the design's depth of 8. The issue buffer fills only when credits stop.
 
 A pipeline stage between the decompressor's launch and the mask-and-issue
 register adds one cycle to F at full rate. At ``ISSUE_DEPTH`` 8 and
 ``e = 4`` the rule reads ``F + 1 <= 8 + 5 - 4``, so full rate holds only
-while F stays at 8 or less. With F at 6, that budget allows two such
-stages, and each also moves the depth bench's smallest full-rate depth up
-by one. A stage in the weight path must also fit the latency limits: index
+while F stays at 8 or less. With F at 7, that budget allows one more such
+stage, and each moves the depth bench's smallest full-rate depth up by
+one. A stage in the weight path must also fit the latency limits: index
 read to operand has one cycle to spare (5 of 6), and writeback to line
 store none (5 of 5). A weight-path stage should therefore move the index
 read nearer the launch instead of launching the decompressor earlier,
-which would grow F for no timing gain. The 1.2 GHz grade adds no stage
-(run 10), so F stays at 6.
+which would grow F for no timing gain. The 1.2 GHz grade added no stage (run 10). Release 2.1 adds the
+decompressor's line read stage, which moves the launch one cycle ahead of
+the index read and makes F 7, with the latencies unchanged.
 
 The depth bench measures the rate with every credit returned at ``e = 4``,
-at depth 6 and at depth 5, which must fall short. The sustained run of the
+at depth 7 and at depth 6, which must fall short. The sustained run of the
 sign-off bench returns its credits at ``e = 4`` as well, so its throughput
 figure is taken at the longest delay that the interface allows.
 
@@ -838,6 +859,13 @@ unbuildable. No strap or via stands in the keep-out below M5. The macros are
 counted at 2.0 mW for each 256x64, 1.2 mW for each 256x32 and 0.5 mW for
 each 64x21. Static drop must stay within 2% of each rail.
 
+Power and drop are taken over the workload's sustained run, 287.0 to
+412.0 ns, in which both PE ports run at full rate for 150 core cycles, at
+TT. Each memory's power is the kit model's (internal power on each clock
+edge and on each read or write, and leakage) plus the figure above, which
+sign-off adds to every instance whatever its activity. The kit's memory
+views are typical only, so every power and drop figure is an estimate.
+
 DFT and clock gating
 --------------------
 
@@ -856,8 +884,20 @@ against 6,549 with chains by location in run 05). No chain ends on a
 synchronizer's first stage. ``scan_en`` has a buffer tree. Clock gates
 (``cbuf_clock_gate``, the kit's ICG with its test enable on ``scan_en``)
 cover each lane's pipeline, the decompressor and compressor stages, each
-issue-buffer entry and each FIFO entry. The memories have no test port and
-memory test is outside this block.
+issue-buffer entry and each FIFO entry, and each memory's clock. The
+memories have no test port and memory test is outside this block. In
+``shift`` every memory's gate is open, so each memory sees every shift
+clock edge with the ``ce``, ``we`` and address that the shifted state
+happens to give. A memory may then be written, so memory contents are not
+valid after scan.
+
+The memory gates are ICGx3 cells placed 3 um out from each memory's clock
+pin. The tree marks them as leaves and balances each with the memory
+behind it, so the memories are clocked within about 15 ps of the registers'
+mean, mostly ahead of it, as in release 2.0, where a plain buffer fed each
+memory. Balanced as an ordinary sink, a gate would clock its memory one
+gate delay (about 70 ps at SS) after the registers, which the delta-table
+reads and the 50 ps of hold at the memory inputs could not afford.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both resets are held
 high. The ASAP7 scan flop has only the inverted output ``QN``, so each
