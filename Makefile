@@ -280,11 +280,12 @@ $(REPORTS)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$(d
 # word that it writes meanwhile. reset_pairs, two short core resets in one FIFO handshake, runs
 # only here, since synchronizers of a fixed two edges never show its hazard. reset_both, a reset
 # of both domains as the handshake of a core reset ends, runs here as well, and so does
-# reset_twice, a second core reset while the fill FIFO still holds for the first. Every case
-# also runs once on plain synchronizers, for the reset handshake check.
+# reset_twice, a second core reset while the fill FIFO still holds for the first. prefix_last, whose
+# outputs end on an even window through an odd count or an overflow at an odd window, is an own case
+# too. Every case also runs once on plain synchronizers, for the reset handshake check.
 SIGNOFF_CASES = workload random1 random2 random3 layers overflow credits review commands reset_core reset_noc \
   reset_drain
-JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice
+JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice prefix_last
 NAIVE_CASES = reset_core reset_noc reset_drain
 JITTER_SEEDS = 1 2 3
 JITTER_MODEL = tb/models/cbuf_sync_jitter.sv
@@ -388,6 +389,41 @@ $(TEST_DIR)/drain_room.log: $(VERIF_DIR)/room_over/Vcbuf_tb $(VERIF_DIR)/room_un
 	  || { echo "reset_drain fails the drain room copies for another reason"; exit 1; }
 	echo "reset_drain fails with the drain room one entry over and one under" > $@
 
+# LAST PREFIX WORD
+# prefix_last must fail on copies of the compressor that write an even window's row only with the odd
+# window after it, or write the lone row with the previous even word above it. Either spoils only the
+# row of an output whose last stored window is even, so every drain beat that fails must be such a row,
+# with bits 127:32 zero.
+PREFIX_FAULTS = pair upper
+PREFIX_SOURCES = $(filter-out rtl/cbuf_compress.sv,$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv
+LONE_ROW = '^  expected 0\{24\}[0-9a-f]\{8\}$$'
+
+$(foreach fault,$(PREFIX_FAULTS),\
+  $(eval $(call bench_build,prefix_$(fault),cbuf_tb,$(PREFIX_SOURCES) $(VERIF_DIR)/prefix_$(fault)/cbuf_compress.sv)))
+
+$(STAMPS)/bench_prefix_pair.sha: $(VERIF_DIR)/prefix_pair/cbuf_compress.sv
+$(STAMPS)/bench_prefix_upper.sha: $(VERIF_DIR)/prefix_upper/cbuf_compress.sv
+
+$(VERIF_DIR)/prefix_%/cbuf_compress.sv: rtl/cbuf_compress.sv tests/cases/prefix_last_word.py
+	python3 tests/cases/prefix_last_word.py --rtl $< --fault $* --out $@
+
+$(TEST_DIR)/prefix_last_word.log: $(foreach fault,$(PREFIX_FAULTS),$(VERIF_DIR)/prefix_$(fault)/Vcbuf_tb) \
+  tests/cases/prefix_last.hex
+	@mkdir -p $(TEST_DIR)
+	for fault in $(PREFIX_FAULTS); do \
+	  $(VERIF_DIR)/prefix_$$fault/Vcbuf_tb +test=prefix_last +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/prefix_$$fault.log 2>&1 || true; \
+	  tail -n 8 $(TEST_DIR)/prefix_$$fault.log | grep -qx 'BENCH FAIL' \
+	    || { tail -20 $(TEST_DIR)/prefix_$$fault.log; echo "prefix_last does not fail the $$fault copy"; exit 1; } >&2; \
+	  rows=$(TEST_DIR)/prefix_$$fault.rows; \
+	  { grep -A1 '^[0-9.]* ns: drain beat (record' $(TEST_DIR)/prefix_$$fault.log || true; } | grep '^  expected' > $$rows || true; \
+	  grep -q $(LONE_ROW) $$rows && ! grep -qv $(LONE_ROW) $$rows \
+	    || { grep -A2 'drain beat (record' $(TEST_DIR)/prefix_$$fault.log | head -20; \
+	      echo "prefix_last fails the $$fault copy on no lone even row, or on other drain beats"; exit 1; } >&2; \
+	  echo "prefix_last fails the $$fault copy: $$(wc -l < $$rows) lone even rows read back wrong"; \
+	done > $@.new
+	echo "prefix_last fails with the prefix row written only in pairs and with a stale upper half" >> $@.new
+	mv $@.new $@
+
 # MACRO CLOCK GATE
 # The macro clock check must fail on copies of the 256x64 wrapper whose gate is held open, or shut
 # in the cycles that write. The workload runs on past the check's errors, each copy must show its
@@ -424,17 +460,20 @@ $(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
 # Every run takes the grade's core period, so each is made again when the design file changes.
 BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
-  gate_open.log gate_drop.log macro_selects.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(REPORTS)/credit_grid.txt
+  gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) \
+  $(REPORTS)/credit_grid.txt
 
 $(BENCH_RUNS): $(DESIGN_FILE)
 
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
-  $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log
+  $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
+  $(TEST_DIR)/prefix_last_word.log
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' \
-	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log,$^)
+	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log \
+	    %prefix_last_word.log,$^)
 	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
-	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log
+	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log
 
 # MACRO SELECTS
 # Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,

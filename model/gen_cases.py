@@ -1323,6 +1323,94 @@ def case_latency():
     return case
 
 
+# 0 takes no nibble against this dictionary, -8 to 7 one, and any other value with a nonzero low nibble two.
+SIZED_DICT = [(ZERO, 0), (SIGNED4, 0), (HIGH4, 0)]
+
+
+def sized_window(rng, raw):
+    """Sixteen nonzero values that take 16 + raw nibbles against SIZED_DICT."""
+    values = []
+    for lane in range(16):
+        value = rng.choice([-8, -5, -3, -1, 1, 2, 4, 7])
+        while lane < raw and (-8 <= value <= 7 or value & 0xF == 0):
+            value = rng.randint(-128, 127)
+        values.append(value)
+    rng.shuffle(values)
+    return values
+
+
+def case_prefix_last():
+    case = Case("prefix_last", 1601)
+    scenario, rng = case.scenario, case.rng
+    model = scenario.model
+    host = Host(case)
+    host.set_layer(step_term(1, 0, 3), step_term(0, 0, 0), 0)
+    rows = random_index_rows(rng, 64, range(16), range(8))
+    host.write_base(0, [random_base_beat(rng) for _ in range(16)])
+    host.write_delta(0, [random_delta_beat(rng) for _ in range(8)])
+    host.write_index(0, rows + rows[-1:] * (512 - len(rows)))
+    host.set_dict(0, SIZED_DICT)
+    host.set_dict(1, SIZED_DICT)
+    scenario.wait_idle()
+
+    # ODD OUTPUTS, LAST WINDOW ALONE IN ITS ROW
+    # Every prefix row holds random data first, so a last row that is not written, or keeps its upper half, reads
+    # back wrong. The 511-window output ends in row 255.
+    for buffer in range(2):
+        host.write_prefix(buffer, 0, [rng.getrandbits(64) for _ in range(256)])
+    outputs = [
+        (0, [random_window(rng)]),
+        (1, [random_window(rng) for _ in range(7)]),
+        (0, [random_window(rng) for _ in range(32)] + [[0] * 16]),
+        (1, [full_window(rng) for _ in range(3)]),
+        (0, [full_window(rng, -8, 7) for _ in range(511)]),
+    ]
+    for buffer, windows in outputs:
+        host.open_output(buffer, len(windows))
+        for values in windows:
+            scenario.writeback(values)
+        scenario.wait_idle()
+        host.read_status()
+        host.read_prefix(buffer, 0, min(256, (len(windows) + 3) // 2))
+        host.read_lines(buffer, 0, lines_used(scenario))
+        host.run(buffer, len(windows), 1, 0)
+
+    # ODD OUTPUT CLOSED BY THE OTHER BUFFER'S OPEN
+    host.open_output(1, 5)
+    for _ in range(5):
+        scenario.writeback(random_window(rng, nonzero=False))
+    host.open_output(0, 9)
+    for _ in range(9):
+        scenario.writeback(random_window(rng, nonzero=False))
+    host.read_prefix(1, 0, 4)
+    scenario.wait_idle()
+    host.read_prefix(0, 0, 6)
+
+    # OVERFLOW AT AN ODD WINDOW
+    # Windows of 24 nibbles fill A up to window 340, so 341 is the first that does not fit, and it is also the
+    # last writeback of the output. In B window 0 has no payload and windows 1 to 256 take 32 nibbles each, so
+    # 256 ends exactly at the end of line 255; 257 does not fit, and 258 has no payload and would.
+    for buffer in range(2):
+        host.write_prefix(buffer, 0, [rng.getrandbits(64) for _ in range(256)])
+    scenario.wait_idle()
+    for buffer, windows in ((0, [sized_window(rng, 8) for _ in range(342)]),
+                            (1, [[0] * 16] + [sized_window(rng, 16) for _ in range(257)] + [[0] * 16])):
+        host.open_output(buffer, len(windows))
+        for values in windows:
+            scenario.writeback(values)
+        scenario.wait_idle()
+        if not model.overflow or model.last_stored != (341, 257)[buffer]:
+            raise ModelError(f"output on buffer {buffer} stores {model.last_stored} windows, not up to an odd misfit")
+        host.read_status(clear=True)
+        host.read_status()
+        host.read_prefix(buffer, 0, 256)
+        host.read_lines(buffer, 0, 256)
+        host.run(buffer, model.last_stored, 1, 0)
+    scenario.wait_idle()
+    host.read_status()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "random1": lambda: case_random("random1", 201),
@@ -1341,6 +1429,7 @@ CASES = {
     "reset_twice": case_reset_twice,
     "latency": case_latency,
     "xcheck": case_xcheck,
+    "prefix_last": case_prefix_last,
 }
 
 
