@@ -8,12 +8,12 @@ takes two asynchronous clocks, an active-low reset for each and a scan interface
 of 16 chains. What the ports carry is given in the interface note, and the
 memories in the memory map.
 
-The figures below are those of release 2.0, the 1.2 GHz speed grade, and come
-from run 11 (commit 439d4db): the sign-off record of that run, and the flow's
-final report, DEF and hand-off views of its layout. Each table names its
+The figures below are those of release 2.1, the 1.2 GHz speed grade with gated
+memory clocks, and come from run 14: the sign-off record of its layout, and the
+flow's final report, DEF and hand-off views. Each table names its
 source. Figures that rest on the kit's typical-only SRAM views are marked as
 estimates. Each figure stands once, in a table, where a later run replaces it.
-The notes of releases 1.0 and 1.1, with their own figures, stand at their
+The notes of releases 1.0, 1.1 and 2.0, with their own figures, stand at their
 commits (releases section).
 
 Releases
@@ -27,6 +27,11 @@ Releases
      - commit
      - ``core_clk``
      - views
+      * - 2.1
+     - named in the README
+     - 0.833 ns (1.2 GHz)
+     - ``views/2.1``; all views under ``build/cbuf/views`` after ``make
+       backend`` on its commit
    * - 2.0
      - 01eb15a
      - 0.833 ns (1.2 GHz)
@@ -43,8 +48,46 @@ Releases
      - ``views/1.0``; all views under ``build/cbuf/views`` after ``make
        backend`` on its commit
 
+Release 2.1 takes power out of the 1.2 GHz grade. It changes for the top:
+
+* Power. The figures of the power table are now taken over the workload's
+  sustained run, 287.0 to 412.0 ns, the 150 core cycles in which both PE
+  ports run at full rate, and no longer over the whole workload, which is
+  mostly table loading and draining. In that window the block draws
+  91.55 mW at TT, against 106.0 mW for release 2.0; over the whole workload
+  the flow's estimate is 45.1 mW, against 95.0 mW for release 2.0. The
+  static drop in the window is 1.07% (power section). All are estimates.
+* What the window leaves out. Of the saving, about 6.5 mW comes from the
+  two index banks that the window never selects. They are idle only because
+  the locked workload loads no indices while it streams. In normal
+  operation the next run's indices load into the other half of the index
+  buffer during the stream, so those banks are written and the saving is
+  smaller by up to that much.
+* Gated memory clocks. Each macro is clocked through its own clock gate,
+  enabled by its select, so it sees a clock edge only in a cycle in which it
+  reads or writes. In ``shift`` every gate is open. The gates sit inside the
+  block, under its own clock tree, which clocks the macros within about
+  15 ps of the registers' mean as in release 2.0, so nothing changes at the
+  clock pins.
+* Footprint, pins and latencies. The outline, the signal pins, the keep-out
+  and the M9 supply pins are those of releases 1.1 and 2.0: ``make views``
+  found no difference from ``views/1.1/cbuf.lef``, and the abstract is
+  release 2.0's but for its first line. Index read to operand stays at 5
+  cycles and writeback to line store at 5. The decompressor has one more
+  stage, which the stream controller hides by launching it a cycle
+  earlier, so no port sees it: a run's first window still leaves within
+  16 core cycles.
+* Scan. The added stage and one more stage of the stream controller's tags
+  bring 70 flops into the core chains, now 563 and 564 flops long (558 and
+  559 in release 2.0), so the polarity of each core
+  chain's ``scan_out`` changes (scan section). The NoC chains keep 627 and
+  628.
+* Timing. The layout was built again, so the insertion at the clock pins
+  and the views' timing changed (clocks section). A top must read the
+  release 2.1 models.
+
 Release 2.0 is the 1.2 GHz speed grade. The 1.067 GHz grade stays release 1.1.
-Release 2.0 changes for the top:
+Release 2.0 changed for the top, against release 1.1:
 
 * Clock. ``core_clk`` runs at 0.833 ns in ``func``. ``noc_clk`` stays at
   1.25 ns, and both clocks stay at 10 ns in ``shift``. The PE port budgets
@@ -80,7 +123,7 @@ Outline and pins
 The die is the block's outline. The core sits inside a margin that carries the
 M8 and M9 supply ring. Signal pins stand on the west and south edges only.
 
-.. list-table:: Outline (run 11, final DEF and LEF view)
+.. list-table:: Outline (run 14, final DEF and LEF view)
    :header-rows: 1
    :widths: 34 66
 
@@ -98,7 +141,7 @@ M8 and M9 supply ring. Signal pins stand on the west and south edges only.
      - (98.66, 164.16) to (139.70, 205.20) um, a 41.04 um square at the
        die's corner
    * - utilization
-     - 52.2% of the core at the floorplan, 57.5% routed (final report)
+          - 52.2% of the core at the floorplan, 57.6% routed (final report)
 
 The signal pins lie on the die edge, at x = 0 on the west and at y = 0 on the
 south. Each PE lane ``i``
@@ -106,7 +149,7 @@ has its 25 pins together, lane 0 southmost, and runs from south to north through
 ``pe_op_data[17i]`` to ``pe_op_data[17i+16]`` and then ``pe_wb_data[8i]`` to
 ``pe_wb_data[8i+7]``. The four handshake pins take a gap between lanes 7 and 8.
 
-.. list-table:: Signal pins (run 11, LEF view, unchanged since run 06), in order along the edge
+.. list-table:: Signal pins (run 14, LEF view, unchanged since run 06), in order along the edge
    :header-rows: 1
    :widths: 10 8 54 28
 
@@ -205,7 +248,7 @@ keeps each net's straps at most 25 um apart. Since release 2.0 the groups stand
 at fixed places, those of release 1.1, and the grid script stops if the
 macros move so that a row or a macro column is no longer fed.
 
-.. list-table:: Supply pins on M9 (run 11, LEF view, unchanged since run 06)
+.. list-table:: Supply pins on M9 (run 14, LEF view, unchanged since run 06)
    :header-rows: 1
    :widths: 30 70
 
@@ -234,11 +277,12 @@ and south edges under the LEF's M9 obstruction.
 
 The specification's 2% limit on static drop holds from the top's supply to the
 cells inside the block, and the drops of the two levels add. Sign-off measured
-the block alone on the workload at TT (0.7 V), fed at all its M9 pin shapes held
-ideal at the supply, since the configuration names no other sources. What the
+the block alone over the workload's sustained run at TT (0.7 V), fed at all its
+M9 pin shapes held ideal at the supply, since the configuration names no other
+sources. What the
 block used leaves the rest of the 2% to the top's grid down to these pins.
 
-.. list-table:: Static drop (run 11, sign-off ir and power)
+.. list-table:: Static drop and power (run 14, sign-off ir and power, and the flow's power report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -248,18 +292,27 @@ block used leaves the rest of the 2% to the top's grid down to these pins.
    * - limit, both levels together
      - 2%
      - 2%
-   * - block, ideal M9 pins (estimate)
-     - 0.90% (6.3 mV)
-     - 0.71% (4.9 mV)
+      * - block, ideal M9 pins, sustained run (estimate)
+     - 1.03% (7.2 mV)
+     - 1.07% (7.5 mV)
    * - left for the top's grid
-     - 1.10% (7.7 mV)
-     - 1.29% (9.1 mV)
-   * - block power on the workload, TT (estimate)
-     - 94.9 mW, about 136 mA; 87.8 mW in releases 1.0 and 1.1
+     - 0.97% (6.8 mV)
+     - 0.93% (6.5 mV)
+   * - block power in the sustained run, TT (estimate)
+     - 91.55 mW, about 131 mA; 106.0 mW in release 2.0
+     -
+   * - block power over the whole workload, TT (the flow's estimate)
+     - 45.1 mW; 95.0 mW in release 2.0 (94.9 mW by sign-off)
      -
 
 The drop and the power are estimates, because the macros' power comes from
-their typical-only views and the per-macro figures of the specification.
+their typical-only views and the per-macro figures of the specification,
+2.0 mW for each 256x64, 1.2 mW for each 256x32 and 0.5 mW for each 64x21,
+which sign-off adds to every macro whatever it does. The flow's estimate
+reads the activity of a simulation of the whole workload on the final
+netlist; it counts the macros at their Liberty power, and the figures above
+add the specification's 26.8 mW to it. On release 2.0 the same steps gave
+95.0 mW against sign-off's 94.9 mW.
 
 Clocks and port timing
 ----------------------
@@ -336,7 +389,7 @@ have 3.0 ns outside, from zero.
 ``noc_drain_ready`` is the one input that drives logic before a register. It
 enables the drain output register in the same cycle.
 
-.. list-table:: Clock insertion at the registers (run 11 layout, final report, both modes)
+.. list-table:: Clock insertion at the registers (run 14 layout, final report, both modes)
    :header-rows: 1
    :widths: 13 9 18 18 18 12 12
 
@@ -346,56 +399,59 @@ enables the drain output register in the same cycle.
      - spread, all registers
      - port registers from the mean
      - bound, 5% of the period
-     - mean insertion, releases 1.0 and 1.1
+          - mean insertion, release 2.0
    * - ``core_clk``
      - SS
+     - 218.4 ps
+     - 22.8 ps
+     - 9.1 ps
+     - 41.7 ps
      - 198.4 ps
-     - 33.7 ps
-     - 12.8 ps
-     - 41.7 ps
-     - 217.2 ps
    * - ``core_clk``
      - TT
-     - 154.3 ps
-     - 25.6 ps
-     - 9.2 ps
+     - 166.9 ps
+     - 22.5 ps
+     - 6.9 ps
      - 41.7 ps
-     - 165.4 ps
+     - 154.3 ps
    * - ``core_clk``
      - FF
-     - 130.9 ps
-     - 21.7 ps
-     - 8.5 ps
+     - 139.0 ps
+     - 23.5 ps
+     - 6.8 ps
      - 41.7 ps
-     - 137.4 ps
+     - 130.9 ps
    * - ``noc_clk``
      - SS
-     - 161.8 ps
-     - 9.0 ps
-     - 4.9 ps
+     - 158.3 ps
+     - 17.4 ps
+     - 13.5 ps
      - 62.5 ps
-     - 126.3 ps
+     - 161.8 ps
    * - ``noc_clk``
      - TT
-     - 124.9 ps
-     - 7.6 ps
-     - 4.3 ps
+     - 122.1 ps
+     - 13.2 ps
+     - 9.7 ps
      - 62.5 ps
-     - 94.9 ps
+     - 124.9 ps
    * - ``noc_clk``
      - FF
-     - 105.1 ps
-     - 7.2 ps
-     - 3.9 ps
+     - 102.6 ps
+     - 10.9 ps
+     - 7.5 ps
      - 62.5 ps
-     - 78.2 ps
+     - 105.1 ps
 
 The mean insertion is taken midway between each register's early and late
 arrival. The SDC's 5% derates apply to the tree as to any cell, late on one end of a
 path and early on the other, and the common-path credit gives back only the
 part of the tree that both ends share. At SS the core clock reaches its
-registers 18.8 ps sooner than in releases 1.0 and 1.1, and the NoC clock 35.5
-ps later, since the tree was built again on the new placement (run 11).
+registers 20.0 ps later than in release 2.0, and the NoC clock 3.5 ps sooner,
+since the tree was built again on the new placement, with the memories' clock
+gates as its leaves (run 14). The memories lie from 12.5 ps ahead of the
+core clock's mean to 8.5 ps after it at SS, and from 15.7 ps ahead to 0.1 ps
+after it at FF.
 
 A top keeps the budgets only when its own interface registers are clocked at
 the block's mean arrival. Its clock tree must therefore reach the block's clock
@@ -408,33 +464,34 @@ The flow repairs hold to 12 ps, on global routes and once more on the routed
 block, because a block's hold reads worse under a top's clock tree by the
 allowance in the hold table. The input ports lean little on the SDC's driving
 cell: in the session that writes the FF timing view, whose SDC leaves the
-driving cells out, the worst hold is +13.4 ps, against +14.2 ps with them
-(+3.7 ps against +13.2 ps in releases 1.0 and 1.1). The top's timing judges its own
+driving cells out, the worst hold is +5.6 ps, on ``noc_fill_data`` into the
+fill FIFO, against +14.1 ps with them (+13.4 ps against +14.2 ps in release
+2.0). The top's timing judges its own
 drivers, since the Liberty views hold each input's hold time against its clock
 pin.
 
-.. list-table:: Hold (run 11)
+.. list-table:: Hold (run 14)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - SS
      - FF
-   * - worst hold slack, sign-off
-     - +34.2 ps
-     - +14.2 ps
+      * - worst hold slack, sign-off
+     - +32.9 ps
+     - +14.1 ps
    * - left under a top's clock tree, 4 to 6 ps less
-     - +28.2 to +30.2 ps
-     - +8.2 to +10.2 ps
+     - +26.9 to +28.9 ps
+     - +8.1 to +10.1 ps
    * - worst hold slack without driving cells at the inputs, as in the
        timing view sessions
-     - +27.8 ps
-     - +13.4 ps
+     - +11.7 ps
+     - +5.6 ps
 
 Slack figures include the macros' paths, timed through their typical view with
-a 10% derate at every corner. The worst setup path of run 11 at SS starts at
-``noc_drain_ready``, +55.7 ps, and the worst hold path at FF is a scan link
-inside the issue buffer, +14.2 ps.
+a 10% derate at every corner. The worst setup path of run 14 at SS starts at
+``noc_drain_ready``, +25.7 ps, and the worst hold path at FF is a scan link
+inside the compressor, +14.1 ps.
 
 Resets
 ------
@@ -514,7 +571,7 @@ ASAP7 scan flop has only its inverted output, so ``scan_out[i]`` repeats
 ``scan_in[i]`` after exactly the chain's length in cycles, inverted when that
 length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
 
-.. list-table:: Scan chains (run 11 layout)
+.. list-table:: Scan chains (run 14 layout)
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -532,80 +589,82 @@ length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
      - as shifted in
    * - 2
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 3
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
    * - 4
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 5
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
    * - 6
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 7
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
    * - 8
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 9
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
    * - 10
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 11
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
    * - 12
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 13
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
    * - 14
      - ``core_clk``
-     - 558
-     - as shifted in
+     - 563
+     - inverted
    * - 15
      - ``core_clk``
-     - 559
-     - inverted
+     - 564
+     - as shifted in
 
 In release 1.0 chain 1 had 627 flops and its ``scan_out`` was inverted; ECO 1
-added a register to it. Release 2.0 keeps the lengths of release 1.1, with
-other flops in each chain.
+added a register to it. Release 2.0 kept the lengths of release 1.1, with
+other flops in each chain. In release 2.1 the core chains are five flops
+longer each, so the polarity of each core chain's ``scan_out`` is the
+opposite of release 2.0's.
 
-Sign-off timed ``shift`` with +523 ps of setup slack at SS. Its hold figures are
+Sign-off timed ``shift`` with +532 ps of setup slack at SS. Its hold figures are
 those of the hold table, whose worst path is a scan path.
 
 Views
 -----
 
-The views of release 2.0 lie under ``build/cbuf/views``, built by ``make
+The views of release 2.1 lie under ``build/cbuf/views``, built by ``make
 views`` (part of ``make backend`` and ``make signoff``) from the routed
 database. The abstract and the six Liberty models are also committed, under
-``views/2.0``, and the sign-off configuration ``signoff/cbuf_1200.toml``
+``views/2.1``, and the sign-off configuration ``signoff/cbuf_1200.toml``
 compares the committed files with the rebuilt ones (``rebuilt``). Each
 committed file starts with a comment that names its release and the script
 that wrote it. The netlist, GDS and SPEF are not committed. The views of
-releases 1.0 and 1.1 are committed under ``views/1.0`` and ``views/1.1``,
-and are rebuilt from their commits (releases section).
+releases 1.0, 1.1 and 2.0 are committed under ``views/1.0``, ``views/1.1``
+and ``views/2.0``, and are rebuilt from their commits (releases section).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -668,7 +727,7 @@ clock-to-output of ``scan_out`` against the block's own clock tree, while the
 shift paths inside the block stay signed off in the block.
 
 The model check's worst difference, the model's figure less the flat one,
-over both modes and every check of each port group (run 11 layout, ``make
+over both modes and every check of each port group (run 14 layout, ``make
 views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
 ``scan_en`` and ``test_mode`` are untimed on both sides.
 
@@ -685,31 +744,31 @@ views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
      - 0.00
      - 0.00
    * - ``noc_drain_data``
-     - +0.24
-     - +0.24
-     - +0.26
+     - +0.25
+     - +0.19
+     - +0.25
    * - ``noc_drain_ready``
      - 0.00
      - 0.00
      - 0.00
    * - ``noc_drain_valid``
-     - +0.09
+     - -0.08
      - +0.18
-     - +0.08
+     - +0.15
    * - ``noc_fill_data``
      - +0.01
      - +0.01
-     - -0.01
+     - +0.01
    * - ``noc_fill_ready``
      - +0.10
      - +0.20
-     - +0.17
+     - +0.18
    * - ``noc_fill_valid``
      - 0.00
      - 0.00
      - 0.00
    * - ``noc_rst_n``
-     - 0.00
+     - +0.01
      - 0.00
      - 0.00
    * - ``pe_op_credit``
@@ -717,19 +776,19 @@ views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
      - 0.00
      - 0.00
    * - ``pe_op_data``
+     - +0.15
      - +0.24
-     - +0.25
-     - +0.38
+     - +0.37
    * - ``pe_op_valid``
      - +0.13
-     - +0.24
-     - +0.20
+     - +0.23
+     - +0.23
    * - ``pe_wb_data``
+     - -0.01
      - +0.01
-     - +0.01
-     - +0.01
+     - -0.01
    * - ``pe_wb_ready``
-     - -0.26
+     - -0.27
      - +0.27
      - +0.30
    * - ``pe_wb_valid``
@@ -737,13 +796,13 @@ views``). The tolerance is 2 ps or 2% of the figure, whichever is larger.
      - 0.00
      - 0.00
    * - ``scan_in``
-     - 0.00
-     - 0.00
+     - +0.01
+     - -0.01
      - 0.00
    * - ``scan_out``
-     - +0.44
+     - +0.42
      - +0.36
-     - +0.36
+     - +0.39
 
 Two properties of the models matter at the top:
 
@@ -751,7 +810,7 @@ Two properties of the models matter at the top:
   already include them. The top must derate the instance by 5% on cell delays,
   as any cell, and must not add a check derate.
 * The arcs of ``core_rst_n`` and ``noc_rst_n`` count the clock latency of the
-  reset synchronizers (198 ps for ``core_rst_n`` at SS, midway between its
+  reset synchronizers (214 ps for ``core_rst_n`` at SS, midway between its
   early and late arrival), although the SDC bounds the release with that
   latency ignored. A top that applies a latency-free bound through the model
   is optimistic by that much.
@@ -760,36 +819,38 @@ What sign-off covered
 ---------------------
 
 The whole sign-off run of ``signoff/cbuf_1200.toml`` with ``--record`` on
-commit 439d4db ended in ``SIGNOFF PASS cbuf_1200: 29 passed`` and gave the
-figures of run 11. The project's checks of the final layout passed on the
-same layout.
+the layout of run 14 ended in ``SIGNOFF PASS cbuf_1200`` and gave the
+figures of run 14, with the power goal of the sustained run met. The
+project's checks of the final layout passed on the same layout.
 
-.. list-table:: Covered (run 11)
+.. list-table:: Covered (run 14)
    :header-rows: 1
    :widths: 34 66
 
    * - area
      - result
    * - setup, ``func`` at SS, 0.833 ns
-     - +55.7 ps worst slack on extracted parasitics (estimate on macro paths)
+          - +25.7 ps worst slack on extracted parasitics (estimate on macro paths)
    * - hold at SS and FF, ``shift`` setup
      - in the hold table and the scan section
    * - NoC clock and crossings
      - met, every crossing bounded to one core period (0.833 ns)
-   * - static drop and power
-     - in the drop table
+      * - static drop and power
+     - in the drop table; power in the sustained run 91.55 mW against the
+       goal of 95.0 mW
    * - DRC, LVS, routing
      - clean, 0 router violations
    * - function
-     - the sign-off bench passes all twelve runs on the RTL, the synthesized
-       and the final netlist
+          - the sign-off bench passes all twelve runs on the RTL, the synthesized
+       and the final netlist; every own bench of the RTL checks that each
+       macro's clock pulses exactly in its selected cycles
    * - coverage and mutants
-     - 100% of lines and 99.75% of branches, 29 of 30 mutants and 20 of 20
+          - 100% of lines and 99.76% of branches, 29 of 30 mutants and 20 of 20
        control mutants caught
    * - own checks on the final layout
      - scan shift through all 16 chains, four-state simulation with no
        control output unknown after reset, the latency bench, SLVT share
-       4.4%, floorplan, layers, keep-out and pin sides, no 256x128 macro
+       5.0%, floorplan, layers, keep-out and pin sides, no 256x128 macro
    * - views
      - the abstract's keep-out square and pin edges, its pins, supply pins
        and keep-out against release 1.1's abstract, and every timing model
@@ -798,8 +859,9 @@ same layout.
 Not covered:
 
 * Sign-off found nothing to judge in frozen, antenna (the kit has no antenna
-  rules), levels and faults, and the record check of run 11 compared
-  nothing, since it wrote the first ``cbuf_1200`` record.
+  rules), levels and faults.
+* Sign-off measures power and drop over the sustained run only. The whole
+  workload's figure is the flow's estimate.
 * Timing covers ``func`` and ``shift`` only. No mode times scan capture.
 * Sign-off does not compare the Liberty views with the layout. The
   project's own check does, at one point of each table (``make views``).
@@ -818,8 +880,12 @@ Known weaknesses
 * The FIFO reset handshake waits six NoC edges after a reset of both domains.
   That wait rests on the core clock rising at least once in every NoC cycle,
   which holds in both modes of this block.
-* Hold at FF is +14.2 ps on the block alone, and +13.4 ps with inputs
-  driven faster than by the SDC's driving cell (hold table).
+* Hold at FF is +14.1 ps on the block alone, and +5.6 ps on
+  ``noc_fill_data`` with inputs driven faster than by the SDC's driving cell
+  (hold table). A top that drives those inputs from a strong cell close to
+  the pins keeps little hold on them under its own clock tree.
+* The power saving of the two idle index banks (about 6.5 mW) holds only
+  while no indices load during a stream (releases section).
 * Flat timing across a hierarchy does not apply, since the block is one flat
   level.
 * The OVERLAP shapes of the abstract reach a top's placer only through a

@@ -76,9 +76,10 @@ Units
    * - ``cbuf_reset_sync``
      - ``u_core_reset``, ``u_noc_reset``, ``u_core_reset_noc``
      - asynchronous assertion, synchronous release, test bypass
-   * - ``cbuf_sram_256x64``, ``cbuf_sram_256x32``, ``cbuf_sram_64x21``
-     - ``u_*.u_macro``
-     - the only modules that name a macro
+      * - ``cbuf_sram_256x64``, ``cbuf_sram_256x32``, ``cbuf_sram_64x21``
+     - ``u_*.u_macro``, ``u_*.u_gate``
+     - the only modules that name a macro; each gates its macro's clock
+       with ``ce``
 
 Macros
 ------
@@ -747,9 +748,8 @@ run 10 lists the closest path families.
 Size
 ----
 
-``ISSUE_DEPTH`` is the sizing parameter. The plan allows 2 to 8, and the
-credit loop (above) needs at least 6 for full rate, so the cell count
-chooses between 6 and 8. The first synthesis gave 23,443 cells at depth 4
+``ISSUE_DEPTH`` is the sizing parameter. The plan allows 2 to 8, and the credit loop (above) needed at least 6 for full rate (7 since the line
+read stage of release 2.1), so the cell count chose between 6 and 8. The first synthesis gave 23,443 cells at depth 4
 and 25,116 at depth 8, against an estimate of about 50,000, so the depth
 is set to 8, the value nearest to the estimate. The logic is complete, so the gap is the estimate's and no
 logic is added to close it. Of the cells, 7,999 are flops. With the
@@ -871,7 +871,8 @@ DFT and clock gating
 
 Every flop but the six of the reset synchronizers is a scan flop. Sixteen
 chains each stay within one clock domain: chains 0 and 1 on ``noc_clk``
-(627 flops each) and chains 2 to 15 on ``core_clk`` (558 or 559, run 06).
+(627 and 628 flops) and chains 2 to 15 on ``core_clk`` (563 or 564 since
+the line read stage, run 14; 558 or 559 before).
 They are stitched by location after the first global placement, so that
 placement sees their wires, and ordered again once the clock tree is
 built. A walk down each tree from its port, nearest branch first, takes

@@ -119,7 +119,7 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 33,924 cells, 57.5%
-   * - 12
+      * - 12
      - 01eb15a
      - release 2.0, clean ``make signoff`` and ``--release``
      - 0 (worst +55.7)
@@ -128,6 +128,24 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 33,924 cells, 57.5%
+   * - 13
+     - d7a53e0
+     - release 2.0's power in the sustained run (sign-off power and ir)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 33,924 cells, 57.5%; 106.03 mW
+      * - 14
+     - 16ad02d
+     - gated memory clocks: routed, SIGNOFF PASS
+     - 0 (worst +25.7)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 34,230 cells, 57.6%; 91.55 mW
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
@@ -161,3 +179,9 @@ Records:
   and the whole sign-off at 0.833 ns, with clock insertion before and after
   and power beside release 1.1's.
 * ``12_release_2_0.rst``: release 2.0 from a clean checkout.
+* ``13_release_2_0_power.rst``: release 2.0's power over the sustained run
+  and the whole workload, per memory and per unit, with each memory's
+  selects.
+* ``14_gated_memory_clocks.rst``: each memory's clock gated by its select,
+  the decompressor's line read stage, four ways of clocking the gates, and
+  the whole sign-off with power before and after.
