@@ -145,6 +145,15 @@ reach the stage that gives the figure.
      - +14.1 (FF)
      - 0
      - 0
+          - 34,230 cells, 57.6%; 91.55 mW
+   * - 15
+     - ef6c318
+     - release 2.1, clean ``make signoff`` and ``--release``
+     - 0 (worst +25.7)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
      - 34,230 cells, 57.6%; 91.55 mW
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
@@ -184,4 +193,5 @@ Records:
   selects.
 * ``14_gated_memory_clocks.rst``: each memory's clock gated by its select,
   the decompressor's line read stage, four ways of clocking the gates, and
-  the whole sign-off with power before and after.
+    the whole sign-off with power before and after.
+* ``15_release_2_1.rst``: release 2.1 from a clean checkout.
