@@ -54,6 +54,16 @@ reset cases with seeds 1 to 40 and plain synchronizers, 246 runs; the
 floorplan, 256x128 and SLVT checks of the final layout; and the scan shift
 through all 16 chains of the final netlist.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 23bcbe7, the commit that records this run,
+with an empty HOME, passed in 9.2 minutes: the own benches with the reset
+seeds, the flow through placement, equivalence of the placed netlist, the
+own checks and their bad inputs, the scan shift, and the sign-off command's
+lock, design, bench, mutant and coverage checks and its early checks on the
+placed DEF.
+
 Release 2.0
 -----------
 
