@@ -125,9 +125,10 @@ Each wrapper clocks its macro through a clock gate of its own
 clock edge only in a cycle in which it reads or writes, and in every cycle
 while ``scan_en`` is 1. ``ce`` still drives the macro's ``ce_in``, so the
 macro's function does not rest on the gate alone. Every gate enable comes
-from a register through a few gates: the command unit's write enables, the
+from registers through a few gates: the command unit's write enables, the
 stream controller's launch and index read, the lanes' read valid, the
-compressor's write enables and the decompressor's line read register. The
+compressor's write enables, and the decompressor's line read register and
+its restart reads. The
 kit's macro model charges 1.345 pJ on every clock edge, both edges, which
 is 3.23 mW a macro at 1.2 GHz whether or not the macro is selected, so the
 gates take about a quarter off the memories' clock power in the sustained

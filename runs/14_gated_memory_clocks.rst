@@ -26,8 +26,8 @@ Changes
   into every wrapper fails a run in which a memory's clock pulses in a
   cycle without its select, or misses one with it.
 
-The prefix cut of the plan (one prefix read for two windows, one write for
-two writebacks, about 3.2 mW) was not made: the goal is met without it.
+A further cut, one prefix read for two windows and one prefix write for two
+writebacks (about 3.2 mW), was not made: the goal is met without it.
 
 The memories' clock arrival
 ---------------------------
