@@ -744,7 +744,11 @@ core side's next request early (see Resets). The sixth, ECO 1's fix of the
 fill FIFO's kept-word count, came in as a patch for release 1.1 and is part
 of the RTL since release 2.0. The 1.2 GHz grade called for no RTL change:
 at 0.833 ns no endpoint failed after placement or after the clock tree, and
-run 10 lists the closest path families.
+run 10 lists the closest path families. The seventh, commit 7d085ed for
+release 2.1, gates each memory's clock with its select and gives the
+decompressor's line read a stage of its own, because release 2.0 spent a
+quarter of its memory clock power on unselected memories in the sustained
+run (runs 13 and 14).
 
 Size
 ----
