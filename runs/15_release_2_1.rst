@@ -70,7 +70,10 @@ Release 2.0
 A clean checkout of 01eb15a beside the current lock fails the lock check
 on one file, ``signoff/cbuf_1200.limits.toml``, whose window and goal are
 new (``signoff lock``: ``1 of 20 locked files are missing or changed``).
-Its sign-off bench is the current one. A checkout of d7a53e0, whose RTL,
-constraints, flow and configuration are those of 01eb15a, rebuilt with
-``make backend THREADS=8``, gave release 2.0's final DEF byte for byte
-(run 14).
+Its sign-off bench is the current one. A clean clone of 01eb15a beside
+the lock, with an empty build folder and an empty HOME, ran ``make signoff
+THREADS=8`` in 24.5 minutes. It rebuilt release 2.0's final DEF byte for
+byte and ended in ``SIGNOFF FAIL cbuf_1200 (not signed off): 29 passed;
+failed: lock``, the record check comparing all 19 figures of its own
+``signoff.csv``, and every own check passed; ``make signoff`` then exits
+with status 2, as it does for releases 1.0 and 1.1 (run 12).
