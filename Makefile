@@ -8,7 +8,20 @@ SHELL := /bin/bash
   signoff-ci scan-shift checks-final scan-shift-final macro-selects times clean FORCE
 
 THREADS ?= 4
-BUILD ?= build/cbuf
+
+# LEVELS
+# The project signs off two levels of the same RTL: cbuf_1200, the block on the requirements'
+# outline, and cbuf_1200_compact, its compact derivative. LEVEL picks the one that a make run
+# builds; each has a make file under levels/ that names its build folder, sign-off configuration,
+# outline targets, settings and release.
+LEVELS = cbuf_1200 cbuf_1200_compact
+LEVEL ?= cbuf_1200
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+include levels/$(LEVEL).mk
+LEVEL_FILES = $(sort $(LEVEL_TARGETS) $(LEVEL_SETTINGS))
+export LEVEL_TARGETS LEVEL_SETTINGS
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
@@ -26,10 +39,12 @@ hooks_of = flow/hooks.tcl flow/spares.tcl $(if $(FLOW_HOOKS),$(addprefix $(FLOW_
 
 # A step runs again only when the content of its inputs or its settings changes: each
 # stamp holds their sums and is rewritten only when these differ.
+# The levels share the kit's stamp, so the new sums go to a file of the make run's own.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(strip $(2)) $(TOOL_VERSIONS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@{ sha256sum $(1); echo '$(strip $(2)) $(TOOL_VERSIONS)'; } > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; \
+	  echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # KIT
@@ -92,7 +107,7 @@ export LAYOUT_DONT_USE
 define layout_stage
 $(STAMPS)/$(2).sha: $(3) FORCE
 	$$(call stamp,$(3) flow/$(1).tcl flow/load.tcl flow/timing_setup.tcl $$(call hooks_of,flow/$(1).tcl flow/load.tcl flow/timing_setup.tcl) \
-	  $(FUNC_SDC) $(DESIGN_FILE),$(LAYOUT_DONT_USE))
+	  $(FUNC_SDC) $(DESIGN_FILE) $(LEVEL_FILES),$(LAYOUT_DONT_USE))
 
 $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -734,22 +749,68 @@ $(CHECKS_DIR)/docs_faults.txt: README.rst scripts/check_docs.py tests/cases/bad_
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# RELEASE 2.2 LAYOUT
+# Release 2.2 is the base of a later metal-only fix, so main must rebuild its layout byte for byte.
+# The sums of its placed DEF, final DEF and final netlist are committed with their generator, at
+# the thread count of the release run. CI checks the placed DEF and make signoff the final files.
+# The check must fail on a build whose settings file moves one M9 strap group by one track.
+LAYOUT_SUMS = views/2.2/layout.sha256
+LAYOUT_SUMS_CHECK = python3 scripts/layout_sums.py --build $(BUILD) --sums $(LAYOUT_SUMS) --threads $(THREADS)
+LAYOUT_FAULT_BUILD = build/layout_sums_fault
+LAYOUT_FAULT_SETTINGS = tests/cases/moved_strap.tcl
+
+.PHONY: layout-sums layout-sums-placed layout-sums-final layout-sums-fault
+
+layout-sums:
+	python3 scripts/layout_sums.py --build $(BUILD) --sums $(LAYOUT_SUMS) --threads $(THREADS) --write --release $(RELEASE)
+
+layout-sums-placed: $(CHECKS_DIR)/layout_sums_placed.txt
+layout-sums-final: $(CHECKS_DIR)/layout_sums_final.txt
+layout-sums-fault: $(CHECKS_DIR)/layout_sums_fault.txt
+
+$(CHECKS_DIR)/layout_sums_%.txt: $(BUILD)/%.odb scripts/layout_sums.py $(LAYOUT_SUMS)
+	@mkdir -p $(CHECKS_DIR)
+	$(LAYOUT_SUMS_CHECK) --stage $* > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_DIR)/layout_sums_fault.txt: $(BUILD)/placed.odb $(LAYOUT_FAULT_SETTINGS) scripts/layout_sums.py $(LAYOUT_SUMS)
+	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) -s LEVEL=cbuf_1200 BUILD=$(LAYOUT_FAULT_BUILD) LEVEL_SETTINGS=$(LAYOUT_FAULT_SETTINGS) place > $(LOGS)/layout_sums_fault.log
+	if python3 scripts/layout_sums.py --build $(LAYOUT_FAULT_BUILD) --sums $(LAYOUT_SUMS) --threads $(THREADS) --stage placed \
+	  > $@.new; then cat $@.new; echo "the sums check passed a layout with a moved strap group"; exit 1; fi
+	@grep -q '^FAIL placed.def: ' $@.new || { cat $@.new; echo "the sums check failed for another reason"; exit 1; }
+	echo "layout_sums: the check failed on the placed layout built with $(LAYOUT_FAULT_SETTINGS)" >> $@.new
+	mv $@.new $@
+
 # CI
-ci: test reset-seeds ci-flow equivalence checks check-faults check-memory-map scan-shift check-docs
+# The checks of the RTL and the benches run once, since both levels share them. Then each level
+# runs its flow to placement and its own checks in its own build folder.
+CI_SHARED = test reset-seeds check-memory-map check-docs
+CI_LEVEL = ci-flow equivalence checks check-faults scan-shift $(LEVEL_CI_CHECKS)
+
+.PHONY: ci-level signoff-early
+
+ci: $(CI_SHARED)
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
+
+ci-level: $(CI_LEVEL)
 
 # BACK END
 include flow/backend.mk
 include handoff.mk
 
 # SIGN-OFF IN CI
-# The sign-off command's function checks on the sources, then its early checks of the
-# constraints and taps on the placed DEF. Each run empties its own folder.
-SIGNOFF_CONFIG = signoff/cbuf_1200.toml
+# The sign-off command's function checks on the sources, once, then each level's lock check and
+# its early checks of the constraints and taps on its placed DEF. Each run empties its own folder.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
-signoff-ci: $(BUILD)/placed.odb
+signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-early || exit 1; done
+
+signoff-early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --only lock -j $(THREADS) --out build/signoff/lock_$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j $(THREADS) --out build/signoff/early_$(LEVEL)
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure, run on the final layout after it: the own
@@ -780,7 +841,7 @@ scan-shift-final: $(TEST_DIR)/scan_shift_final.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
 # Each command that fails sets the status with which make signoff ends.
-OWN_SIGNOFF_CHECKS = $(MAKE) test reset-seeds checks-final scan-shift-final || status=1
+OWN_SIGNOFF_CHECKS = $(MAKE) $(LEVEL_SIGNOFF_CHECKS) checks-final scan-shift-final || status=1
 
 # WALL TIMES
 times:

@@ -64,7 +64,6 @@ views: handoff-sdc
 # sign-off configuration of that release compares them with these copies of the built ones.
 # In the copies the writer's first line, which names the tool and its build, gives way to a
 # comment that names the release and the script that wrote the file.
-RELEASE = 2.2
 HANDOFF = $(BUILD)/handoff
 HANDOFF_FILES = $(HANDOFF)/cbuf.lef \
   $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(HANDOFF)/cbuf_$(mode)_$(corner).lib))
@@ -116,4 +115,6 @@ $(CHECKS_DIR)/pin_compat_faults.txt: $(VIEWS)/cbuf.lef scripts/check_pin_compat.
 pin-compat: $(CHECKS_DIR)/pin_compat.txt $(CHECKS_DIR)/pin_compat_faults.txt
 	@tail -qn 1 $^
 
+ifeq ($(LEVEL),cbuf_1200)
 views: pin-compat
+endif

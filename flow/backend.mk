@@ -1,4 +1,4 @@
-.PHONY: cts global-route route gds spare-cells views final-report final-picture final-maps hold-buffers final-equivalence backend signoff \
+.PHONY: cts global-route route gds spare-cells views final-report final-picture final-maps hold-buffers final-equivalence backend signoff signoff-level \
   backend-times
 
 # CORNERS AND MODES
@@ -19,7 +19,7 @@ export SHIFT_SDC LIB_FILES_FF LIB_FILES_TT
 define backend_stage
 $(STAMPS)/$(2).sha: $(3) FORCE
 	$$(call stamp,$(3) flow/$(1).tcl flow/scenes.tcl $$(call hooks_of,flow/$(1).tcl flow/scenes.tcl) \
-	  $(FUNC_SDC) $(SHIFT_SDC) $(DESIGN_FILE),$(LAYOUT_DONT_USE) $(4))
+	  $(FUNC_SDC) $(SHIFT_SDC) $(DESIGN_FILE) $(LEVEL_FILES),$(LAYOUT_DONT_USE) $(4))
 
 $(if $(4),$(BUILD)/$(2).odb: private THREADS = $(4))
 $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha
@@ -294,9 +294,13 @@ backend: $(BUILD)/final.gds views final-report final-picture final-maps hold-buf
 # sign-off fails, and the target fails if either does.
 OWN_SIGNOFF_CHECKS ?=
 
-signoff: backend
+signoff-level: backend
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=$$?; \
 	$(if $(strip $(OWN_SIGNOFF_CHECKS)),$(OWN_SIGNOFF_CHECKS);) exit $$status
+
+# Both levels, one after the other, each to its own verdict.
+signoff:
+	status=0; for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || status=1; done; exit $$status
 
 # WALL TIMES
 backend-times:

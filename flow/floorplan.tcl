@@ -21,6 +21,25 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# LEVEL
+# The level's outline targets stand in the file that LEVEL_TARGETS names. The settings below
+# are those of release 2.2, on the requirements' own outline. A derivative's file, named by
+# LEVEL_SETTINGS, sets anew those of its outline, columns and stacks that differ.
+source $::env(LEVEL_TARGETS)
+set core_sites 2427
+set core_rows 728
+set shares {west 14.0 lane 25.6 gap 3.3 act 35.6}
+# Lanes by quarters of the core height, or, where macro_lane_pitch is set, stacked from
+# macro_lane_bottom at that pitch.
+set macro_lane_pitch ""
+set macro_lane_bottom ""
+# Each activation stack ends 2 um below the keep-out ("keepout") or one halo below the core
+# edge ("core").
+set stack_tops {0 keepout 1 keepout}
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 # OUTLINE
 # The outline was frozen with the RTL, at 52% starting utilization and a height of 1.5 times
 # the width, and later RTL changes keep it. Utilization counts standard cells, taps and
@@ -45,14 +64,21 @@ foreach inst [$block getInsts] {
 # the M4 track pitch, so that macro pins land on tracks. The margin holds the supply ring.
 set grid 2.16
 set margin [expr {2 * $grid}]
-set core_width [expr {2427 * $site_width}]
-set core_height [expr {728 * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
 set die_urx [expr {$core_urx + $margin}]
 set die_ury [expr {$core_ury + $margin}]
+if {abs($margin - $ring_margin) > 1e-6} {
+  error [format "floorplan: margin %.2f um, target %.2f um" $margin $ring_margin]
+}
+if {$die_urx * $die_ury > $die_area_max} {
+  error [format "floorplan: die %.3f x %.3f um, %.1f um2 over the %.1f um2 of the level" \
+    $die_urx $die_ury [expr {$die_urx * $die_ury}] $die_area_max]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_urx $die_ury] \
@@ -115,7 +141,6 @@ lassign [macro_size [dict get $found act {0 prefix}]] act_width act_height
 # index column, gap, buffer A, decompressor and compressor channel, buffer B. The free
 # width goes to the strips and channels in the proportions below. Buffer B stands
 # flush with the east edge, where a strip of a few um would hold rows without taps.
-set shares {west 14.0 lane 25.6 gap 3.3 act 35.6}
 set share_sum [tcl::mathop::+ {*}[dict values $shares]]
 set free [expr {$core_width - $base_width - $index_width - 2 * $act_width}]
 foreach {name share} $shares {
@@ -138,12 +163,21 @@ if {$pin_gap < 8.0} {
 # ROWS OF MACROS
 # Each decode lane has a quarter of the height, lane 0 southmost, with its base table,
 # delta table and one index bank centred in it.
-# The keep-out is a square of a fifth of the die height at the die's northeast corner.
-set keepout [expr {$die_ury / 5.0}]
+# The keep-out is a square at the die's northeast corner, of a fifth of the die height or
+# of the side that the level's targets give.
+if {$keepout_side ne ""} {
+  set keepout $keepout_side
+} else {
+  set keepout [expr {$die_ury * $keepout_share}]
+}
 set slice [expr {$core_height / 4.0}]
 set placements {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set centre [expr {$core_lly + ($lane + 0.5) * $slice}]
+  if {$macro_lane_pitch ne ""} {
+    set centre [expr {$macro_lane_bottom + $lane * $macro_lane_pitch + $base_height / 2.0}]
+  } else {
+    set centre [expr {$core_lly + ($lane + 0.5) * $slice}]
+  }
   set y_base [snap [expr {$centre - $base_height / 2.0}] $grid]
   set y_delta [snap [expr {$y_base + ($base_height - $delta_height) / 2.0}] $grid]
   set y_index [snap [expr {$centre - $index_height / 2.0}] $grid]
@@ -152,21 +186,27 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lappend placements [dict get $found index $lane] $x_index $y_index R0
 }
 
-# Both activation stacks end 2 um below the keep-out, prefix southmost, and the south
-# band below them holds the FIFOs, the command unit and the reset synchronizers.
+# In release 2.2 both activation stacks end 2 um below the keep-out, prefix southmost, and the
+# south band below them holds the FIFOs, the command unit and the reset synchronizers. A stack
+# that ends at the core edge instead leaves its halo between its top and the edge.
 set stack_pitch [expr {ceil($act_height / $grid - 1e-9) * $grid}]
-set stack_top [snap_down [expr {$die_ury - $keepout - 2.0}] $grid]
-set y_stack [snap_down [expr {$stack_top - 2 * $stack_pitch - $act_height}] $grid]
 foreach buffer {0 1} x [list $x_act_a $x_act_b] orient {MY R0} {
-  set y $y_stack
+  switch -- [dict get $stack_tops $buffer] {
+    keepout { set stack_top($buffer) [snap_down [expr {$die_ury - $keepout - 2.0}] $grid] }
+    core { set stack_top($buffer) [expr {$core_ury - $macro_halo}] }
+    default { error "floorplan: stack top [dict get $stack_tops $buffer] is neither keepout nor core" }
+  }
+  set y_stack($buffer) [snap_down [expr {$stack_top($buffer) - 2 * $stack_pitch - $act_height}] $grid]
+  set y $y_stack($buffer)
   foreach part {prefix line_lo line_hi} {
     lappend placements [dict get $found act "$buffer $part"] $x $y $orient
     set y [expr {$y + $stack_pitch}]
   }
 }
 
-puts [format "floorplan: base %.2f, delta %.2f, index %.2f, buffer A %.2f, buffer B %.2f um; stacks %.2f to %.2f um" \
-  $x_base $x_delta $x_index $x_act_a $x_act_b $y_stack [expr {$y_stack + 2 * $stack_pitch + $act_height}]]
+puts [format "floorplan: base %.2f, delta %.2f, index %.2f, buffer A %.2f, buffer B %.2f um; stacks %.2f to %.2f um and %.2f to %.2f um" \
+  $x_base $x_delta $x_index $x_act_a $x_act_b $y_stack(0) [expr {$y_stack(0) + 2 * $stack_pitch + $act_height}] \
+  $y_stack(1) [expr {$y_stack(1) + 2 * $stack_pitch + $act_height}]]
 foreach {inst x y orient} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -183,8 +223,10 @@ odb::dbBlockage_create $block {*}$box_dbu
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box_dbu
 }
-if {$x_act_b + $act_width > [lindex $keepout_box 0] && $stack_top > [lindex $keepout_box 1]} {
-  error "floorplan: buffer B reaches into the keep-out"
+foreach buffer {0 1} x [list $x_act_a $x_act_b] name {A B} {
+  if {$x + $act_width > [lindex $keepout_box 0] && $stack_top($buffer) > [lindex $keepout_box 1]} {
+    error "floorplan: buffer $name reaches into the keep-out"
+  }
 }
 
 # Rows are cut back from the keep-out, so that no rail, tap or via is drawn there. A row

@@ -1,0 +1,16 @@
+# OUTLINE TARGETS
+# The outline was frozen with the RTL: 52% starting utilization (cells, taps and macros over
+# the core) at a core height of 1.5 times the width, with the supply ring in the margin.
+set level_name cbuf_1200
+set die_area_max 28700.0
+set utilization_target 52.0
+set utilization_tolerance 2.0
+set aspect_min 1.48
+set aspect_max 1.52
+set ring_margin 4.32
+set macro_halo 2.0
+
+# KEEP-OUT
+# A square of a fifth of the die height at the die's northeast corner, ring margin included.
+set keepout_share 0.2
+set keepout_side ""
