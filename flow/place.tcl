@@ -50,6 +50,9 @@ set spare_register_reach 22.0
 set spare_endpoint_reach 9.0
 set spare_endpoint_slack 120
 set spare_spacing 0.5
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 set demands {}
 set noc_registers {}
 set control_registers {}

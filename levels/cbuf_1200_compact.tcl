@@ -30,3 +30,8 @@ set stack_tops {0 core 1 keepout}
 # SUPPLY GRID
 # The west edges of the ten M9 strap groups, in um from the die's origin.
 set strap_groups {7.584 19.270 30.993 41.335 55.472 75.236 89.0 100.005 112.4065 124.808}
+
+# SPARE CELLS
+# The tree costs some of the derivative's compressor and decompressor endpoints over 20 ps,
+# so the plan takes endpoints up to 140 ps of placement slack.
+set spare_endpoint_slack 140
