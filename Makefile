@@ -640,7 +640,7 @@ $(TEST_DIR)/scan_shift_broken.log: $(TEST_DIR)/scan_shift_placed.log tests/cases
 # CHECKS
 # The macros, the Vt mix, the floorplan and the scan chains of the design's own outputs.
 CHECKS_DIR = $(REPORTS)/checks
-CHECK_SOURCES = scripts/check_wide_ram.py scripts/check_vt_share.py scripts/cell_counts.py scripts/check_floorplan.tcl
+CHECK_SOURCES = scripts/check_wide_ram.py scripts/check_vt_share.py scripts/cell_counts.py scripts/check_floorplan.tcl $(LEVEL_TARGETS)
 CHECK_WIDE_RAM = python3 scripts/check_wide_ram.py
 CHECK_VT_SHARE = python3 scripts/check_vt_share.py --max-pct $(SLVT_LIMIT)
 CHECK_FLOORPLAN = scripts/check_floorplan.tcl $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES))
@@ -662,8 +662,8 @@ endef
 $(eval $(call check,wide_ram_synth,$(SYNTH_NETLIST),$(SYNTH_NETLIST),$(CHECK_WIDE_RAM)))
 $(eval $(call check,wide_ram_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_WIDE_RAM)))
 $(eval $(call check,vt_share_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_VT_SHARE)))
-$(eval $(call check,floorplan_floorplan,$(BUILD)/floorplan.odb,$(BUILD)/floorplan.def,$(CHECK_FLOORPLAN) --stage floorplan --before-stitching --def))
-$(eval $(call check,floorplan_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_FLOORPLAN) --stage place --def))
+$(eval $(call check,floorplan_floorplan,$(BUILD)/floorplan.odb,$(BUILD)/floorplan.def,$(CHECK_FLOORPLAN) --targets $(LEVEL_TARGETS) --stage floorplan --before-stitching --def))
+$(eval $(call check,floorplan_placed,$(BUILD)/placed.odb,$(BUILD)/placed.def,$(CHECK_FLOORPLAN) --targets $(LEVEL_TARGETS) --stage place --def))
 
 # SPARE GUARD
 # Every stage counts the spares before it writes its database. The count must stop on a copy
@@ -696,7 +696,8 @@ $(CHECKS_DIR)/faults.txt: $(STAMPS)/faults.sha
 	@mkdir -p $(CHECKS_DIR) $(LOGS)
 	rm -rf $(BAD_INPUTS)
 	python3 tests/cases/make_bad_inputs.py --netlist $(SYNTH_NETLIST) --floorplan $(BUILD)/floorplan.def \
-	  --placed $(BUILD)/placed.def --out $(BAD_INPUTS) > $(LOGS)/bad_inputs.log
+	  --placed $(BUILD)/placed.def --targets $(LEVEL_TARGETS) $(addprefix --lef ,$(MACRO_LEF_FILES)) --out $(BAD_INPUTS) \
+	  > $(LOGS)/bad_inputs.log
 	python3 scripts/check_faults.py --jobs $(THREADS) --check wide_ram='$(CHECK_WIDE_RAM)' \
 	  --check vt_share='$(CHECK_VT_SHARE)' --check floorplan='$(CHECK_FLOORPLAN)' $(BAD_INPUTS)/cases.json > $@ \
 	  || { cat $@; exit 1; }
@@ -817,7 +818,7 @@ signoff-early: $(BUILD)/placed.odb
 # benches, the macros, the Vt mix, the floorplan and layers, and a shift through every chain.
 $(eval $(call check,wide_ram_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_WIDE_RAM)))
 $(eval $(call check,vt_share_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_VT_SHARE)))
-$(eval $(call check,floorplan_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_FLOORPLAN) --stage final --def))
+$(eval $(call check,floorplan_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_FLOORPLAN) --targets $(LEVEL_TARGETS) --stage final --def))
 $(eval $(call scan_shift,final,$(BUILD)/final.v,$(BUILD)/final.odb,$(REPORTS)/scan_order.txt))
 
 # The floorplan check must also fail on copies of the final layout without one cluster, with
@@ -828,7 +829,7 @@ $(CHECKS_DIR)/spare_faults.txt: $(BUILD)/final.odb tests/cases/bad_spares.py tes
   scripts/check_faults.py $(CHECK_SOURCES)
 	@mkdir -p $(CHECKS_DIR) $(LOGS)
 	rm -rf $(BAD_SPARES)
-	python3 tests/cases/bad_spares.py --final $(BUILD)/final.def --out $(BAD_SPARES) > $(LOGS)/bad_spares.log \
+	python3 tests/cases/bad_spares.py --final $(BUILD)/final.def --targets $(LEVEL_TARGETS) --out $(BAD_SPARES) > $(LOGS)/bad_spares.log \
 	  || { cat $(LOGS)/bad_spares.log; exit 1; }
 	python3 scripts/check_faults.py --jobs $(THREADS) --check floorplan='$(CHECK_FLOORPLAN)' $(BAD_SPARES)/cases.json \
 	  > $@.new || { cat $@.new; exit 1; }

@@ -2,11 +2,7 @@
 # openroad passes no arguments to its script, so they travel in the environment. \
 CHECK_FLOORPLAN_ARGS=$(printf '%s\n' "$@") exec openroad -exit -no_init -no_splash "$0"
 
-set usage {usage: check_floorplan.tcl --def FILE --stage floorplan|place|cts|route|final [--lef FILE]... [--before-stitching] [--unchained PATTERN]...}
-set target_utilization 52.0
-set utilization_tolerance 2.0
-set target_aspect 1.5
-set aspect_tolerance 0.02
+set usage {usage: check_floorplan.tcl --def FILE --stage floorplan|place|cts|route|final --targets FILE [--lef FILE]... [--before-stitching] [--unchained PATTERN]...}
 set chain_count 16
 set noc_chains {0 1}
 set top_signal_level 7
@@ -22,6 +18,7 @@ if {[llength $::argv]} {
 }
 set def_file ""
 set stage ""
+set targets_file ""
 set lefs {}
 set before_stitching 0
 set unchained {}
@@ -30,14 +27,22 @@ while {[llength $words]} {
   switch -- $word {
     --def { set words [lassign $words def_file] }
     --stage { set words [lassign $words stage] }
+    --targets {
+      set words [lassign $words path]
+      if {$targets_file ne "" && [file normalize $path] ne [file normalize $targets_file]} {
+        puts "FAIL arguments: two targets files, $targets_file and $path\n$usage"
+        exit 2
+      }
+      set targets_file $path
+    }
     --lef { set words [lassign $words lef]; lappend lefs $lef }
     --before-stitching { set before_stitching 1 }
     --unchained { set words [lassign $words pattern]; lappend unchained $pattern }
     default { puts "FAIL arguments: unknown word '$word'\n$usage"; exit 2 }
   }
 }
-if {$def_file eq "" || $stage ni {floorplan place cts route final}} {
-  puts "FAIL arguments: --def and --stage are required\n$usage"
+if {$def_file eq "" || $stage ni {floorplan place cts route final} || $targets_file eq ""} {
+  puts "FAIL arguments: --def, --stage and --targets are required\n$usage"
   exit 2
 }
 if {![llength $lefs]} {
@@ -66,6 +71,57 @@ proc listed {items {most 10}} {
   if {[llength $items] > $most} { lappend shown "and [expr {[llength $items] - $most}] more" }
   return [join $shown ", "]
 }
+
+# TARGETS
+# The level's file holds plain `set NAME VALUE` lines, so it is read as data, not run.
+proc read_targets {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set found [dict create]
+  set number 0
+  foreach line $lines {
+    incr number
+    set text [string trim $line]
+    if {$text eq "" || [string index $text 0] eq "#"} continue
+    if {[catch {llength $text} count] || $count != 3 || [lindex $text 0] ne "set"} {
+      error "line $number is not a set line: $text"
+    }
+    dict set found [lindex $text 1] [lindex $text 2]
+  }
+  return $found
+}
+
+if {[catch {read_targets $targets_file} targets]} {
+  result 0 targets "cannot read $targets_file: $targets"
+  exit 1
+}
+set target_faults {}
+foreach name {die_area_max utilization_target utilization_tolerance aspect_min aspect_max ring_margin macro_halo} {
+  if {![dict exists $targets $name] || ![string is double -strict [dict get $targets $name]]} {
+    lappend target_faults "$name is missing or not a number"
+  } else {
+    set $name [dict get $targets $name]
+  }
+}
+foreach name {level_name keepout_share keepout_side} {
+  set $name [expr {[dict exists $targets $name] ? [dict get $targets $name] : ""}]
+}
+# Exactly one of the two sets the keep-out: a share of the die height or a fixed side in um.
+set keepout_rules {}
+foreach name {keepout_share keepout_side} {
+  if {[set $name] ne ""} { lappend keepout_rules $name }
+}
+if {[llength $keepout_rules] != 1} {
+  lappend target_faults "[llength $keepout_rules] of keepout_share and keepout_side are set, wanted one"
+} elseif {![string is double -strict [set [lindex $keepout_rules 0]]] || [set [lindex $keepout_rules 0]] <= 0} {
+  lappend target_faults "[lindex $keepout_rules 0] is not a positive number"
+}
+if {[llength $target_faults]} {
+  result 0 targets "$targets_file: [join $target_faults {, }]"
+  exit 1
+}
+puts "targets of level $level_name from $targets_file"
 
 # READ INPUTS
 foreach lef $lefs {
@@ -98,8 +154,42 @@ if {$die_width <= 0 || $core_width <= 0} {
 puts "die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
 # The aspect is taken on the core, as the utilization is. The die adds its margins to both sides.
 set aspect [expr {$core_height / $core_width}]
-result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect \
-  "core height over width [format %.3f $aspect] (die [format %.3f [expr {$die_height / $die_width}]]), target $target_aspect +- $aspect_tolerance"
+result [expr {$aspect >= $aspect_min && $aspect <= $aspect_max && $core_height > $core_width}] aspect \
+  "core height over width [format %.3f $aspect] (die [format %.3f [expr {$die_height / $die_width}]]), target $aspect_min to $aspect_max with the height the longer side"
+
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_area <= $die_area_max}] outline/die_area "die [format %.1f $die_area] um2, at most $die_area_max"
+
+# GRID
+set rows [$block getRows]
+if {![llength $rows]} {
+  result 0 outline/grid "the DEF has no rows"
+  exit 1
+}
+set site [[lindex $rows 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set off_grid {}
+foreach row $rows {
+  lassign [$row getOrigin] x y
+  if {[$row getSite] ne $site || ($x - [$core xMin]) % $site_width || ($y - [$core yMin]) % $row_height} {
+    lappend off_grid "[$row getName] at ([um $x] [um $y])"
+  }
+}
+set grid_faults {}
+if {[$core dx] % $site_width} { lappend grid_faults "core width [um [$core dx]] um is not a whole number of sites" }
+if {[$core dy] % $row_height} { lappend grid_faults "core height [um [$core dy]] um is not a whole number of rows" }
+if {[llength $off_grid]} { lappend grid_faults "[llength $off_grid] rows off the core's site grid: [listed $off_grid 5]" }
+set site_count [format %g [expr {double([$core dx]) / $site_width}]]
+set row_count [format %g [expr {double([$core dy]) / $row_height}]]
+result [expr {![llength $grid_faults]}] outline/grid \
+  "core $site_count sites of [um $site_width] um by $row_count rows of [um $row_height] um in [llength $rows] row pieces[expr {[llength $grid_faults] ? ": [join $grid_faults {; }]" : ""}]"
+
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set wanted_margin [expr {round($ring_margin * $micron)}]
+result [expr {[lsort -unique $margins] eq $wanted_margin}] outline/margin \
+  "die margin west, south, east and north [join [lmap margin $margins {um $margin}] {, }] um, target $ring_margin on every side"
 
 # UTILIZATION
 set used 0.0
@@ -118,12 +208,12 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts "[llength [$block getInsts]] instances, $placed_count placed, [llength $unplaced] not placed"
 if {$stage eq "floorplan"} {
-  result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    "[format %.2f $utilization]% of the core (cells, taps and macros), target $target_utilization +- $utilization_tolerance"
+  result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+    "[format %.2f $utilization]% of the core (cells, taps and macros), target $utilization_target +- $utilization_tolerance"
 } else {
   # Scan, the clock tree and repair add cells after the floorplan, so only the lower bound holds later.
-  result [expr {$utilization >= $target_utilization - $utilization_tolerance}] utilization \
-    "[format %.2f $utilization]% of the core at stage $stage, at least [expr {$target_utilization - $utilization_tolerance}]"
+  result [expr {$utilization >= $utilization_target - $utilization_tolerance}] utilization \
+    "[format %.2f $utilization]% of the core at stage $stage, at least [expr {$utilization_target - $utilization_tolerance}]"
   result [expr {![llength $unplaced]}] placed "[llength $unplaced] instances not placed: [listed $unplaced]"
 }
 
@@ -166,12 +256,19 @@ proc uncovered {square rects} {
 
 proc box_of {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
 
-# A fifth of the die height at the die's northeast corner, so the ring margin is part of it.
-# The square is rounded outwards to the database grid.
-set side [expr {[$die dy] / 5.0}]
-set keepout [list [expr {int(floor([$die xMax] - $side))}] [expr {int(floor([$die yMax] - $side))}] [$die xMax] [$die yMax]]
+# A square at the die's northeast corner, so the ring margin is part of it, of a share of the
+# die height or of a fixed side. The side is rounded outwards to the database grid. The small
+# allowance stops a product such as 205.2 um times 0.2 from gaining a unit through rounding error.
+if {$keepout_side ne ""} {
+  set side [expr {int(ceil($keepout_side * $micron - 1e-6))}]
+  set side_rule "keepout_side $keepout_side um"
+} else {
+  set side [expr {int(ceil([$die dy] * $keepout_share - 1e-6))}]
+  set side_rule "keepout_share $keepout_share of the die height"
+}
+set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
 lassign $keepout kxlo kylo kxhi kyhi
-puts "keep-out ([um $kxlo] [um $kylo]) to ([um $kxhi] [um $kyhi]) um, side [um $side]"
+puts "keep-out ([um $kxlo] [um $kylo]) to ([um $kxhi] [um $kyhi]) um, side [um $side] from $side_rule"
 
 set inside {}
 foreach inst [$block getInsts] {
@@ -269,6 +366,24 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ni {R0 MY}} { lappend turned "[$inst getName] [$inst getOrient]" }
 }
 result [expr {$macros && ![llength $turned]}] macros/orientation "$macros macros, [llength $turned] not N or FN: [listed $turned]"
+
+# A halo that crosses the core edge leaves a sliver of rows that no cell can use. Buffer B
+# stands 0.02 um inside the east edge. A gap narrower than a site, or than a row on the north
+# and south sides, holds no cell, and such a macro counts as flush.
+set clearance [expr {round($macro_halo * $micron)}]
+set crossing {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box_of [$inst getBBox]] xlo ylo xhi yhi
+  set gaps [list west [expr {$xlo - [$core xMin]}] $site_width south [expr {$ylo - [$core yMin]}] $row_height \
+    east [expr {[$core xMax] - $xhi}] $site_width north [expr {[$core yMax] - $yhi}] $row_height]
+  foreach {edge gap step} $gaps {
+    if {$gap >= $clearance || ($gap >= 0 && $gap < $step)} continue
+    lappend crossing "[$inst getName] [um $gap] um from the $edge edge"
+  }
+}
+result [expr {$macros && ![llength $crossing]}] macros/halo \
+  "$macros macros, each with its $macro_halo um halo inside the core or flush with the core edge, [llength $crossing] halos across it: [listed $crossing]"
 
 # WIRES
 # Each shape as {level xlo ylo xhi yhi}. A via counts at the routing level of its lower layer and reports its upper one too.

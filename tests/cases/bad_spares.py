@@ -41,6 +41,7 @@ def spare_clock_crossed(final):
 def main():
     parser = argparse.ArgumentParser(description="Copies of the final DEF, each with one fault in the spare cells.")
     parser.add_argument("--final", required=True, help="final DEF, with the spare flops on their clock trees")
+    parser.add_argument("--targets", required=True, help="the level's outline targets, passed on to the floorplan check")
     parser.add_argument("--out", required=True, help="folder for the bad DEFs and cases.json")
     args = parser.parse_args()
 
@@ -57,8 +58,8 @@ def main():
     for name, perturb, expected in cases:
         path = out / f"{name}.def"
         path.write_text(f"# Written by tests/cases/bad_spares.py ({name}) from {args.final}\n{perturb(final).text()}")
-        manifest.append({"case": name, "check": "floorplan", "arguments": ["--def", str(path), "--stage", "final"],
-                         "expected": expected})
+        arguments = ["--def", str(path), "--targets", args.targets, "--stage", "final"]
+        manifest.append({"case": name, "check": "floorplan", "arguments": arguments, "expected": expected})
         print(f"{name}: {path}")
 
     (out / "cases.json").write_text(json.dumps(manifest, indent=1) + "\n")

@@ -14,14 +14,18 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC)")
 SPARE = re.compile(r"^spare_(\d{2,})_")
 PLACE = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+SET_LINE = re.compile(r"^set (\w+) (.*)$")
 
 SLVT_SHARE = 40.0               # percent of the logic cells after the swap
-WIDER_SITES = 60                # west edge of the core, inside the die margin
+WIDER_SITES = 60                # west edge of the core, inside the die margin, at the least
+ASPECT_MARGIN = 0.001           # below the level's aspect_min
 GROWTH = 1.05                   # of the core width and height
 BROKEN_CHAIN = 5
 SPLICED_CHAIN = 2
 SPARE_REACH = 25.0              # um, Manhattan, from a register to a cluster's center
 SPARE_MARGIN = 2.0              # um beyond the reach, for the cell widths that a DEF lacks
+FIFTH = 0.2                     # of the die height, release 2.2's keep-out
+CROSSED_GAP = 1.74              # um between a macro and the north core edge, inside its halo
 
 
 class Def:
@@ -73,6 +77,41 @@ class Def:
         return "".join(parts)
 
 
+# LEVEL TARGETS
+def read_targets(path):
+    """The level's `set NAME VALUE` lines, each value a string without its braces or quotes."""
+    found = {}
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = SET_LINE.match(line)
+        if not match:
+            raise ValueError(f"{path} line {number} is not a set line: {line}")
+        value = match.group(2).strip()
+        if len(value) >= 2 and value[0] + value[-1] in ('""', "{}"):
+            value = value[1:-1]
+        elif len(value.split()) != 1 or value[0] in '"{':
+            raise ValueError(f"{path} line {number} has a value that is not one word: {line}")
+        found[match.group(1)] = value
+    return found
+
+
+def number(targets, name):
+    try:
+        return float(targets[name])
+    except (KeyError, ValueError):
+        raise ValueError(f"the targets give no number for {name}") from None
+
+
+def keepout_rule(targets):
+    """('share', fraction of the die height) or ('side', um), whichever the targets set."""
+    rules = [(name, number(targets, f"keepout_{name}")) for name in ("share", "side") if targets.get(f"keepout_{name}")]
+    if len(rules) != 1:
+        raise ValueError(f"{len(rules)} of keepout_share and keepout_side are set, wanted one")
+    return rules[0]
+
+
 # DESIGN FACTS
 # The largest placement blockage, since each spare cluster's flop slot has one of its own.
 def keepout(layout):
@@ -104,6 +143,33 @@ def core(layout):
 
 def masters(layout):
     return {statement.split()[1]: statement.split()[2] for statement in layout.sections["COMPONENTS"]}
+
+
+def die_area(layout):
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;$", layout.head, flags=re.M)
+    if not die:
+        raise ValueError("DIEAREA is not a rectangle from the origin")
+    return die
+
+
+def micron(layout):
+    return int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", layout.head, flags=re.M).group(1))
+
+
+def macro_sizes(lefs):
+    """{macro: (width, height)} in um from the macros' LEF files."""
+    sizes = {}
+    for lef in lefs:
+        name = None
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise ValueError("no macro SIZE in the LEF files")
+    return sizes
 
 
 class Nets:
@@ -265,23 +331,45 @@ def keepout_routing_open(floorplan):
     return blockages_removed(floorplan, r"- LAYER M[1-4] ")
 
 
-# The blockages stop one row short of the square on its west and south sides.
-def keepout_row_short(floorplan):
+def keepout_redrawn(floorplan, box):
+    """Every blockage of the keep-out square drawn over the box instead."""
     layout = floorplan.copy()
     left, bottom, right, top = keepout(layout)
-    height = core(layout)[4]
     pattern = re.compile(rf"RECT \( {left} {bottom} \) \( {right} {top} \)")
     shrunk = 0
     kept = []
     for statement in layout.sections["BLOCKAGES"]:
         if pattern.search(statement):
-            statement = pattern.sub(f"RECT ( {left + height} {bottom + height} ) ( {right} {top} )", statement)
+            statement = pattern.sub(f"RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )", statement)
             shrunk += 1
         kept.append(statement)
     if shrunk < 5:
         raise ValueError(f"only {shrunk} keep-out blockages found")
     layout.sections["BLOCKAGES"] = kept
     return layout
+
+
+# The blockages stop one row short of the square on its west and south sides.
+def keepout_row_short(floorplan):
+    left, bottom, right, top = keepout(floorplan)
+    height = core(floorplan)[4]
+    return keepout_redrawn(floorplan, (left + height, bottom + height, right, top))
+
+
+# The blockages cover the square of the other rule: a fifth of the die height where the level
+# fixes the side, as release 2.2 drew it, and the share of the core height, the ring margin left
+# out, where the level gives a share. Either square is smaller than the level's own.
+def keepout_wrong_square(floorplan, targets):
+    left, bottom, right, top = keepout(floorplan)
+    die_height = int(die_area(floorplan).group(2))
+    _, south, _, north, _ = core(floorplan)
+    rule, value = keepout_rule(targets)
+    side = round(FIFTH * die_height) if rule == "side" else round(value * (north - south))
+    if side >= right - left:
+        raise ValueError(f"the wrong square's side {side} is not smaller than the keep-out's {right - left}")
+    unit = micron(floorplan)
+    print(f"keepout_wrong_square: side {side / unit:.3f} um, not {(right - left) / unit:.3f} um")
+    return keepout_redrawn(floorplan, (right - side, top - side, right, top))
 
 
 def cell_in_keepout(placed):
@@ -297,11 +385,44 @@ def cell_in_keepout(placed):
     return layout
 
 
-# OUTLINE CASES
-# The keep-out is measured from the north-east corner, so only the west edge moves.
-def core_wider(floorplan):
+# MACRO HALO CASE
+# The macro nearest the north core edge with its halo inside the core moves up, to stand
+# CROSSED_GAP below the edge.
+def macro_halo_crossed(floorplan, sizes, halo):
     layout = floorplan.copy()
-    west = core(layout)[0]
+    unit = micron(layout)
+    north = core(layout)[3]
+    if not 0 < CROSSED_GAP < halo:
+        raise ValueError(f"a gap of {CROSSED_GAP} um is not inside a halo of {halo} um")
+    found = []
+    for statement in layout.sections["COMPONENTS"]:
+        name, master = statement.split()[1:3]
+        match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if master in sizes and match:
+            turned = match.group(3) in ("E", "W", "FE", "FW")
+            height = round(sizes[master][0 if turned else 1] * unit)
+            gap = north - int(match.group(2)) - height
+            if gap >= round(halo * unit):
+                found.append((gap, int(match.group(1)), name, height, match.group(0)))
+    if not found:
+        raise ValueError("no macro stands a halo or more below the north core edge")
+    gap, x, name, height, place = min(found)
+    y = north - height - round(CROSSED_GAP * unit)
+    moved = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", place)
+    layout.put("COMPONENTS", name, layout.get("COMPONENTS", name).replace(place, moved))
+    print(f"macro_halo_crossed: {name} from {gap / unit:.3f} to {CROSSED_GAP:.3f} um below the north core edge")
+    return layout
+
+
+# OUTLINE CASES
+# The keep-out is measured from the north-east corner, so only the west edge moves, by enough
+# sites to take the aspect below the level's least.
+def core_wider(floorplan, aspect_min):
+    layout = floorplan.copy()
+    west, south, east, north, _ = core(layout)
+    step = rows(layout)[0][6]
+    needed = math.floor((north - south) / (aspect_min - ASPECT_MARGIN) / step) + 1 - (east - west) // step
+    sites = max(WIDER_SITES, needed)
     moved = 0
 
     def widen(match):
@@ -310,11 +431,12 @@ def core_wider(floorplan):
         if int(x) != west:
             return match.group(0)
         moved += 1
-        return f"ROW {name} {site} {int(x) - WIDER_SITES * int(step)} {y} {orient} DO {int(count) + WIDER_SITES} BY 1 STEP {step} 0 ;"
+        return f"ROW {name} {site} {int(x) - sites * int(step)} {y} {orient} DO {int(count) + sites} BY 1 STEP {step} 0 ;"
 
     layout.head = ROW.sub(widen, layout.head)
-    if west - WIDER_SITES * rows(floorplan)[0][6] < 0 or not moved:
-        raise ValueError("the core cannot be widened inside the die")
+    if west - sites * step < 0 or not moved:
+        raise ValueError(f"the core cannot be widened by {sites} sites inside the die")
+    print(f"core_wider: {sites} sites, aspect {(north - south) / (east - west + sites * step):.4f}")
     return layout
 
 
@@ -327,14 +449,41 @@ def core_larger(floorplan):
     top = south + round((north - south) * GROWTH / height) * height
     site_name = rows(layout)[0][1]
     row = f"ROW ROW_larger {site_name} {west} {top - height} N DO {width // site} BY 1 STEP {site} 0 ;\n"
-    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;$", layout.head, flags=re.M)
-    if not die:
-        raise ValueError("DIEAREA is not a rectangle from the origin")
+    die = die_area(layout)
     grown = f"DIEAREA ( 0 0 ) ( {int(die.group(1)) + west + width - east} {int(die.group(2)) + top - north} ) ;"
     layout.head = layout.head.replace(die.group(0), grown)
     last = list(ROW.finditer(layout.head))[-1]
     layout.head = layout.head[:last.end() + 1] + row + layout.head[last.end() + 1:]
     return layout
+
+
+# The northmost row that ends short of the east core edge moves east by half a site. The core's
+# outline stays, since other rows still reach its west edge.
+def row_off_grid(floorplan):
+    layout = floorplan.copy()
+    east = core(layout)[2]
+    found = [row for row in rows(layout) if row[2] + row[5] * row[6] < east]
+    if not found:
+        raise ValueError("no row ends short of the east core edge")
+    name, site, x, y, orient, count, step = max(found, key=lambda row: (row[3], row[2]))
+    old = f"ROW {name} {site} {x} {y} {orient} DO {count} BY 1 STEP {step} 0 ;"
+    if layout.head.count(old) != 1:
+        raise ValueError(f"row {name} is not found once")
+    moved = f"ROW {name} {site} {x + step // 2} {y} {orient} DO {count} BY 1 STEP {step} 0 ;"
+    layout.head = layout.head.replace(old, moved)
+    return layout
+
+
+# TARGETS CASES
+# A value computed in Tcl, which the targets file must not hold.
+def targets_unparsed(text):
+    return text + "set aspect_max [expr {1.6}]\n"
+
+
+def targets_two_keepouts(text, targets):
+    rule, _ = keepout_rule(targets)
+    other = "keepout_side 41.04" if rule == "share" else "keepout_share 0.2"
+    return text + f"set {other}\n"
 
 
 # SCAN CASES
@@ -394,7 +543,7 @@ def placements(layout):
 # beyond the reach.
 def stranding_cluster(layout):
     places = placements(layout)
-    micron = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", layout.head, flags=re.M).group(1))
+    unit = micron(layout)
     cells = {}
     for name, place in places.items():
         match = SPARE.match(name)
@@ -411,7 +560,7 @@ def stranding_cluster(layout):
             continue
         x, y = places[name]
         nearest, second = sorted((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centers.items())[:2]
-        stranded.append((second[0] / micron, nearest[1], name))
+        stranded.append((second[0] / unit, nearest[1], name))
     distance, number, register = max(stranded)
     if distance < SPARE_REACH + SPARE_MARGIN:
         raise ValueError(f"no cluster leaves a register beyond {SPARE_REACH + SPARE_MARGIN} um of the others")
@@ -447,6 +596,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--floorplan", required=True, help="floorplan DEF, before the scan chains")
     parser.add_argument("--placed", required=True, help="placed DEF, with the scan chains")
+    parser.add_argument("--targets", required=True, help="the level's outline targets, passed on to the floorplan check")
+    parser.add_argument("--lef", action="append", required=True, help="LEF file of the macros, for their sizes")
     parser.add_argument("--out", required=True, help="folder for the bad inputs and cases.json")
     args = parser.parse_args()
 
@@ -455,6 +606,11 @@ def main():
     netlist = Path(args.netlist).read_text()
     floorplan = Def(Path(args.floorplan).read_text())
     placed = Def(Path(args.placed).read_text())
+    targets = read_targets(args.targets)
+    aspect_min = number(targets, "aspect_min")
+    halo = number(targets, "macro_halo")
+    keepout_rule(targets)
+    sizes = macro_sizes(args.lef)
 
     floorplan_stage = ["--stage", "floorplan", "--before-stitching"]
     cases = [
@@ -471,8 +627,19 @@ def main():
          [f"FAIL keepout/routing_blockage/M{level}" for level in range(1, 5)]),
         ("keepout_row_short", "floorplan", floorplan, keepout_row_short, floorplan_stage,
          ["FAIL keepout/placement_blockage"] + [f"FAIL keepout/routing_blockage/M{level}" for level in range(1, 5)]),
-        ("core_wider", "floorplan", floorplan, core_wider, floorplan_stage, ["FAIL aspect"]),
-        ("core_larger", "floorplan", floorplan, core_larger, floorplan_stage, ["FAIL utilization"]),
+        ("keepout_wrong_square", "floorplan", floorplan, lambda layout: keepout_wrong_square(layout, targets),
+         floorplan_stage,
+         ["FAIL keepout/placement_blockage"] + [f"FAIL keepout/routing_blockage/M{level}" for level in range(1, 5)]),
+        ("macro_halo_crossed", "floorplan", floorplan, lambda layout: macro_halo_crossed(layout, sizes, halo),
+         floorplan_stage, ["FAIL macros/halo"]),
+        ("core_wider", "floorplan", floorplan, lambda layout: core_wider(layout, aspect_min), floorplan_stage,
+         ["FAIL aspect", "FAIL outline/margin"]),
+        ("core_larger", "floorplan", floorplan, core_larger, floorplan_stage,
+         ["FAIL utilization", "FAIL outline/die_area"]),
+        ("row_off_grid", "floorplan", floorplan, row_off_grid, floorplan_stage, ["FAIL outline/grid"]),
+        # the floorplan DEF itself, checked against a faulty copy of the targets
+        ("targets_unparsed", "floorplan", floorplan, None, floorplan_stage, ["FAIL targets"]),
+        ("targets_two_keepouts", "floorplan", floorplan, None, floorplan_stage, ["FAIL targets"]),
         # the floorplan DEF itself, checked as if the chains were due
         ("unstitched", "floorplan", floorplan, None, ["--stage", "place"], ["FAIL scan/stitched"]),
         ("cell_in_keepout", "floorplan", placed, cell_in_keepout, ["--stage", "place"], ["FAIL keepout/instances"]),
@@ -487,8 +654,16 @@ def main():
         ("spare_input_open", "floorplan", placed, spare_input_open, ["--stage", "place"], ["FAIL spares/ties"]),
     ]
 
+    targets_text = Path(args.targets).read_text()
+    targets_files = {"targets_unparsed": targets_unparsed(targets_text),
+                     "targets_two_keepouts": targets_two_keepouts(targets_text, targets)}
     manifest = []
     for name, check, source, perturb, options, expected in cases:
+        targets_path = args.targets
+        if name in targets_files:
+            targets_path = out / f"{name}.tcl"
+            targets_path.write_text(f"# Written by tests/cases/make_bad_inputs.py ({name}) from {args.targets}\n"
+                                    f"{targets_files[name]}")
         if perturb is None:
             path = Path(args.floorplan)
         elif source is netlist:
@@ -499,9 +674,9 @@ def main():
             path = out / f"{name}.def"
             origin = args.floorplan if source is floorplan else args.placed
             path.write_text(f"# Written by tests/cases/make_bad_inputs.py ({name}) from {origin}\n{perturb(source).text()}")
-        arguments = ["--def", str(path)] + options if check == "floorplan" else [str(path)]
+        arguments = ["--def", str(path), "--targets", str(targets_path)] + options if check == "floorplan" else [str(path)]
         manifest.append({"case": name, "check": check, "arguments": arguments, "expected": expected})
-        print(f"{name}: {path}")
+        print(f"{name}: {path}" + ("" if targets_path == args.targets else f" with {targets_path}"))
 
     (out / "cases.json").write_text(json.dumps(manifest, indent=1) + "\n")
     return 0
