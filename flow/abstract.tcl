@@ -16,9 +16,23 @@ proc overlaps {a b} {
 }
 
 # KEEP-OUT SQUARE
-# The top sees the keep-out as a square of a fifth of the die height at the die's
-# northeast corner, so it takes in the supply ring margin as well.
-set side [expr {round([$die dy] / 5.0)}]
+# The top sees the keep-out as a square at the die's northeast corner, so it takes in the
+# supply ring margin as well. The level's targets give its side, as a share of the die height
+# or in um.
+if {![info exists ::env(LEVEL_TARGETS)]} {
+  error "abstract: LEVEL_TARGETS names no targets file"
+}
+source $::env(LEVEL_TARGETS)
+foreach name {keepout_share keepout_side} {
+  if {![info exists $name]} { set $name "" }
+}
+if {$keepout_share ne "" && $keepout_side eq ""} {
+  set side [expr {round([$die dy] * $keepout_share)}]
+} elseif {$keepout_side ne "" && $keepout_share eq ""} {
+  set side [expr {round($keepout_side * $micron)}]
+} else {
+  error "abstract: $::env(LEVEL_TARGETS) must set exactly one of keepout_share and keepout_side"
+}
 set square [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
 lassign $square square_llx square_lly square_urx square_ury
 puts "abstract: keep-out ([um $square_llx] [um $square_lly]) to ([um $square_urx] [um $square_ury]) um, side [um $side] um"

@@ -86,27 +86,27 @@ $(VIEWS)/cbuf_%.sdc: constraints/cbuf_%.sdc
 	cp $< $@
 
 # ABSTRACT
-# The writer stops on any cell or shape below M5 in the keep-out square. Its check must fail
-# on copies of the abstract with the whole outline obstructed, a pin on the east edge and two
-# PE lanes swapped, and the writer must stop on a copy of the layout with a cell, an M3 wire
-# and an M2 fill in the square.
+# The writer stops on any cell or shape below M5 in the keep-out square, whose side the level's
+# targets give. Its check must fail on copies of the abstract with the whole outline obstructed,
+# a pin on the east edge, two PE lanes swapped and the square notched at the wrong side, and the
+# writer must stop on a copy of the layout with a cell, an M3 wire and an M2 fill in the square.
 ABSTRACT_CHECK = python3 scripts/check_abstract.py
 BAD_ABSTRACTS = $(BUILD)/bad_abstracts
 
-$(VIEWS)/cbuf.lef: $(BUILD)/final.odb flow/abstract.tcl
+$(VIEWS)/cbuf.lef: $(BUILD)/final.odb flow/abstract.tcl $(LEVEL_TARGETS)
 	@mkdir -p $(VIEWS) $(LOGS)
 	STAGE_INPUT=$< VIEW_LEF=$@ $(PLACE_ROUTE) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null \
 	  || { grep abstract: $(LOGS)/abstract.log || tail -20 $(LOGS)/abstract.log; exit 1; }
 
-$(CHECKS_DIR)/abstract.txt: $(VIEWS)/cbuf.lef scripts/check_abstract.py
+$(CHECKS_DIR)/abstract.txt: $(VIEWS)/cbuf.lef scripts/check_abstract.py $(LEVEL_TARGETS)
 	@mkdir -p $(CHECKS_DIR)
-	$(ABSTRACT_CHECK) $< > $@ 2>&1 || { grep FAIL $@ || tail -20 $@; exit 1; }
+	$(ABSTRACT_CHECK) --targets $(LEVEL_TARGETS) $< > $@ 2>&1 || { grep FAIL $@ || tail -20 $@; exit 1; }
 
-$(CHECKS_DIR)/abstract_faults.txt: $(VIEWS)/cbuf.lef $(BUILD)/final.odb flow/abstract.tcl scripts/check_abstract.py \
+$(CHECKS_DIR)/abstract_faults.txt: $(VIEWS)/cbuf.lef $(BUILD)/final.odb flow/abstract.tcl scripts/check_abstract.py $(LEVEL_TARGETS) \
   scripts/check_faults.py tests/cases/make_bad_abstracts.py tests/cases/keepout_intrusion.tcl
 	@mkdir -p $(CHECKS_DIR) $(LOGS)
 	rm -rf $(BAD_ABSTRACTS)
-	python3 tests/cases/make_bad_abstracts.py --lef $(VIEWS)/cbuf.lef --out $(BAD_ABSTRACTS) > $(LOGS)/bad_abstracts.log
+	python3 tests/cases/make_bad_abstracts.py --lef $(VIEWS)/cbuf.lef --targets $(LEVEL_TARGETS) --out $(BAD_ABSTRACTS) > $(LOGS)/bad_abstracts.log
 	python3 scripts/check_faults.py --jobs $(THREADS) --check abstract='$(ABSTRACT_CHECK)' \
 	  $(BAD_ABSTRACTS)/cases.json > $@.new || { cat $@.new; exit 1; }
 	STAGE_INPUT=$(BUILD)/final.odb STAGE_ODB=$(BAD_ABSTRACTS)/intruded.odb \
@@ -218,9 +218,9 @@ $(REPORTS)/final_summary.txt: $(BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS
 # Python carries.
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-$(REPORTS)/final.png: $(BUILD)/final.gds flow/gds_picture.py
+$(REPORTS)/final.png: $(BUILD)/final.gds flow/gds_picture.py $(LEVEL_TARGETS)
 	@test -n "$(LAYOUT_PYTHON)" || { echo "no Python with the layout viewer's module: set PYTHON_EXE"; exit 1; }
-	$(LAYOUT_PYTHON) flow/gds_picture.py --gds $(BUILD)/final.gds --out $@ > $(LOGS)/final_picture.log 2>&1 \
+	$(LAYOUT_PYTHON) flow/gds_picture.py --gds $(BUILD)/final.gds --targets $(LEVEL_TARGETS) --out $@ > $(LOGS)/final_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
 # PLACEMENT DENSITY, ROUTING USAGE AND HOLD BUFFERS

@@ -26,8 +26,17 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--size", type=int, default=560, help="pixels on the long side")
-    parser.add_argument("--keepout", type=float, default=0.2, help="side of the northeast square, as a share of the height")
+    parser.add_argument("--targets", required=True, help="the level's targets, which set keepout_share or keepout_side")
     arguments = parser.parse_args()
+
+    settings = {}
+    for line in open(arguments.targets):
+        words = line.split("#", 1)[0].split()
+        if len(words) >= 3 and words[0] == "set":
+            settings[words[1]] = words[2].strip('"')
+    share, fixed = settings.get("keepout_share", ""), settings.get("keepout_side", "")
+    if bool(share) == bool(fixed):
+        sys.exit(f"gds_picture: {arguments.targets} must set exactly one of keepout_share and keepout_side")
 
     layout = db.Layout()
     layout.read(arguments.gds)
@@ -37,7 +46,7 @@ def main():
         sys.exit(f"gds_picture: {arguments.gds} has no shapes")
 
     # KEEP-OUT MARK
-    side = box.height() * arguments.keepout
+    side = float(fixed) if fixed else box.height() * float(share)
     mark = layout.layer(*KEEPOUT_LAYER)
     top.shapes(mark).insert(db.DBox(box.right - side, box.top - side, box.right, box.top))
 

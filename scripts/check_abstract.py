@@ -7,6 +7,7 @@ ROUTING = [f"M{level}" for level in range(1, 10)]
 OPEN_BELOW_M5 = ROUTING[:4]
 HANDSHAKE = ["pe_op_valid", "pe_op_credit", "pe_wb_valid", "pe_wb_ready"]
 LANES = 16
+SET_LINE = re.compile(r"^set (\w+) (.*)$")
 KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO", "FOREIGN", "CLASS", "ORIGIN",
             "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT", "OBS", "END"}
 
@@ -71,6 +72,36 @@ def read_lef(path, micron):
     return macros[0], size, pins, obstructions
 
 
+def read_targets(path):
+    """The level's `set NAME VALUE` lines, each value a string without its braces or quotes."""
+    found = {}
+    for number, raw in enumerate(open(path), 1):
+        line = raw.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = SET_LINE.match(line)
+        if not match:
+            raise Fault(f"line {number} is not a set line: {line}")
+        value = match.group(2).strip()
+        if len(value) >= 2 and value[0] + value[-1] in ('""', "{}"):
+            value = value[1:-1]
+        elif len(value.split()) != 1 or value[0] in '"{':
+            raise Fault(f"line {number} has a value that is not one word: {line}")
+        found[match.group(1)] = value
+    return found
+
+
+def keepout_side(targets, height, micron):
+    """The side of the keep-out square in database units, from a share of the height or a side in um."""
+    rules = [name for name in ("keepout_share", "keepout_side") if targets.get(name)]
+    if len(rules) != 1:
+        raise Fault(f"{len(rules)} of keepout_share and keepout_side are set, wanted one")
+    value = float(targets[rules[0]])
+    if value <= 0:
+        raise Fault(f"{rules[0]} is {value}, not positive")
+    return (round(height * value) if rules[0] == "keepout_share" else round(value * micron)), rules[0]
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -90,6 +121,7 @@ def uncovered(area, boxes):
 def main():
     parser = argparse.ArgumentParser(description="Check the block's abstract: the keep-out square and the pin edges.")
     parser.add_argument("lef")
+    parser.add_argument("--targets", required=True, help="the level's outline targets, for the keep-out square")
     parser.add_argument("--micron", type=int, default=1000, help="database units per micron")
     args = parser.parse_args()
 
@@ -109,13 +141,18 @@ def main():
         print(f"FAIL inputs: cannot read {args.lef}: {error}")
         print(f"check_abstract: FAIL on {args.lef}")
         return 1
+    try:
+        side, rule = keepout_side(read_targets(args.targets), height, args.micron)
+    except (OSError, Fault, ValueError) as error:
+        print(f"FAIL targets: cannot read {args.targets}: {error}")
+        print(f"check_abstract: FAIL on {args.lef}")
+        return 1
 
     # KEEP-OUT SQUARE
-    side = round(height / 5)
     square = (width - side, height - side, width, height)
     outline = (0, 0, width, height)
     print(f"macro {macro} {um(width)} x {um(height)} um, keep-out ({um(square[0])} {um(square[1])}) "
-          f"to ({um(width)} {um(height)}) um")
+          f"to ({um(width)} {um(height)}) um, side {um(side)} from {rule} in {args.targets}")
     rest = [(0, 0, width, square[1]), (0, square[1], square[0], height)]
 
     for layer in ROUTING:

@@ -3,7 +3,14 @@ read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set side [expr {round([$die dy] / 5.0)}]
+
+# KEEP-OUT SQUARE
+source $::env(LEVEL_TARGETS)
+if {[info exists keepout_side] && $keepout_side ne ""} {
+  set side [expr {round($keepout_side * [$block getDbUnitsPerMicron])}]
+} else {
+  set side [expr {round([$die dy] * $keepout_share)}]
+}
 set x [expr {[$die xMax] - $side / 2}]
 set y [expr {[$die yMax] - $side / 2}]
 
