@@ -151,6 +151,38 @@ cell-name: $(CHECKS_DIR)/cell_name.txt $(CHECKS_DIR)/cell_name_faults.txt
 	@tail -qn 1 $^
 
 views: cell-name
+
+# PIN ORDER
+# The derivative's signal pins must stand on release 2.2's edges, in its order along each edge,
+# with the same directions and layers; their positions follow the derivative's outline. The
+# check must fail on copies with two PE pins swapped, a NoC pin on the west edge and a pin
+# removed.
+PIN_ORDER_REFERENCE = views/2.2/cbuf.lef
+CHECK_PIN_ORDER = python3 scripts/check_pin_order.py
+BAD_PIN_ORDER = $(BUILD)/bad_pin_order
+
+.PHONY: pin-order
+
+$(CHECKS_DIR)/pin_order.txt: $(HANDOFF)/$(CELL_NAME).lef $(PIN_ORDER_REFERENCE) scripts/check_pin_order.py \
+  scripts/check_pin_compat.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PIN_ORDER) --reference $(PIN_ORDER_REFERENCE) $< > $@.new || { grep FAIL $@.new || cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_DIR)/pin_order_faults.txt: $(HANDOFF)/$(CELL_NAME).lef $(PIN_ORDER_REFERENCE) scripts/check_pin_order.py \
+  scripts/check_pin_compat.py tests/cases/make_bad_pin_order.py scripts/check_faults.py
+	@mkdir -p $(CHECKS_DIR) $(LOGS)
+	rm -rf $(BAD_PIN_ORDER)
+	python3 tests/cases/make_bad_pin_order.py --lef $< --reference $(PIN_ORDER_REFERENCE) --out $(BAD_PIN_ORDER) \
+	  > $(LOGS)/bad_pin_order.log || { cat $(LOGS)/bad_pin_order.log; exit 1; }
+	python3 scripts/check_faults.py --jobs $(THREADS) --check pin_order='$(CHECK_PIN_ORDER)' $(BAD_PIN_ORDER)/cases.json \
+	  > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+pin-order: $(CHECKS_DIR)/pin_order.txt $(CHECKS_DIR)/pin_order_faults.txt
+	@tail -qn 1 $^
+
+views: pin-order
 endif
 
 # PIN COMPATIBILITY

@@ -5,3 +5,24 @@ design = "design.json"
 synth = "build/cbuf_1200_compact/synth/cbuf_synth.v"
 def = "build/cbuf_1200_compact/final.def"
 gds = "build/cbuf_1200_compact/final.gds"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/3.0/cbuf_compact.lef"
+built = "build/cbuf_1200_compact/handoff/cbuf_compact.lef"
+
+[[rebuilt]]
+committed = "views/3.0/*.lib"
+built = "build/cbuf_1200_compact/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/3.0/*.sdc"
+built = "build/cbuf_1200_compact/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/3.0/cbuf_compact.v.gz"
+built = "build/cbuf_1200_compact/handoff/cbuf_compact.v.gz"
+
+[[rebuilt]]
+committed = "views/3.0/cbuf_compact.gds.gz"
+built = "build/cbuf_1200_compact/handoff/cbuf_compact.gds.gz"
