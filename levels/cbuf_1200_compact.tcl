@@ -14,24 +14,28 @@ set keepout_share ""
 set keepout_side 41.04
 
 # OUTLINE
-# 651 rows of core, the least that holds a four-high stack at a 43.2 um pitch with its end
-# halos, at release 2.2's width.
-set core_sites 2427
-set core_rows 651
+# 682 rows of core, and the widest die on the site grid under the cap.
+set core_sites 2318
+set core_rows 682
 
 # COLUMNS AND STACKS
-# The base, delta and index macros of lane i stand at 6.48 + 43.2 i um, lane 0 southmost.
-# Buffer A's stack ends one halo below the core edge, buffer B's 2 um below the keep-out.
+# The base, delta and index macros of lane i stand at 12.96 + 43.2 i um, lane 0 southmost,
+# the highest places that keep their top halos in the core. Buffer A's stack ends one halo
+# below the core edge, buffer B's 2 um below the keep-out.
 set shares {west 14.0 lane 25.6 gap 3.3 act 35.6}
 set macro_lane_pitch 43.2
-set macro_lane_bottom 6.48
+set macro_lane_bottom 12.96
 set stack_tops {0 core 1 keepout}
 
 # SUPPLY GRID
-# The west edges of the ten M9 strap groups, in um from the die's origin.
-set strap_groups {7.584 19.270 30.993 41.335 55.472 75.236 89.0 100.005 112.4065 124.808}
+# The west edges of the ten M9 strap groups, in um from the die's origin: one centred in the
+# west strip, the base column, the lane channel, the delta column, the index column, buffer A
+# and buffer B, and three across the activation channel, as in release 2.2.
+set strap_groups {7.07 18.19 28.96 38.32 52.45 72.0 85.0 95.6 106.2 118.92}
 
 # SPARE CELLS
-# The tree costs some of the derivative's compressor and decompressor endpoints over 20 ps,
-# so the plan takes endpoints up to 140 ps of placement slack.
-set spare_endpoint_slack 140
+# The derivative's taller tree and its hold repair cost some endpoints about 70 ps of setup
+# (the fill FIFO's wr_ready from 131 to 64 ps), and later stages move cells a few um, so the
+# plan takes endpoints up to 170 ps of placement slack and places a cluster within 8 um of each.
+set spare_endpoint_slack 170
+set spare_endpoint_reach 8.0

@@ -37,19 +37,19 @@ cbuf_1200_compact,bench_cycles,1076
 cbuf_1200_compact,bench_drain_burst,514
 cbuf_1200_compact,bench_op_per_kcycle,1000
 cbuf_1200_compact,bench_wb_per_kcycle,1000
-cbuf_1200_compact,cell_area_um2,6166.23
-cbuf_1200_compact,core_area_um2,23036.1
-cbuf_1200_compact,die_area_um2,25761.7
+cbuf_1200_compact,cell_area_um2,6096.86
+cbuf_1200_compact,core_area_um2,23049.2
+cbuf_1200_compact,die_area_um2,25796.3
 cbuf_1200_compact,excepted_endpoints,1150
 cbuf_1200_compact,exceptions,14
-cbuf_1200_compact,hold_slack_ns,0.013917
+cbuf_1200_compact,hold_slack_ns,0.013932
 cbuf_1200_compact,max_delays_ns,0.833
 cbuf_1200_compact,period_ns,0.833
-cbuf_1200_compact,power_mw,92.5003
-cbuf_1200_compact,setup_slack_ns,0.045511
+cbuf_1200_compact,power_mw,91.935
+cbuf_1200_compact,setup_slack_ns,0.055138
 cbuf_1200_compact,synth_cells,27730
 cbuf_1200_compact,timed_endpoints,39592
-cbuf_1200_compact,wire_length_um,348178
+cbuf_1200_compact,wire_length_um,343856
 cbuf_eco1,bench_cycles,985
 cbuf_eco1,bench_drain_burst,514
 cbuf_eco1,bench_op_per_kcycle,1000
