@@ -615,3 +615,80 @@ were serious; each is fixed in the flow, and each has a check or run.
      - A metal-only fix moves no cell, so its ``[frozen]`` table keeps
        ``base_layers`` and ``clock_tree`` with no exception.
      - the specification's rules for a metal-only fix
+   * - 42
+     - The expected shape of the compact derivative broke the cap: 193 x
+       134 um is 25,862 um2, and on the grid 184 um of core at release
+       2.2's slice pitch leaves 2,318 sites under 25,800 um2, with the top
+       stacks 1.74 um below the core edge and their halos across it.
+     - serious
+     - The die is set on the grid, 2,318 sites by 682 rows (133.81 x
+       192.78 um, 25,796 um2). The lane stacks take the 43.2 um pitch of the
+       activation stacks, so their halos stay in the core and 6.6 um of rows
+       remain under them.
+     - the derivative's floorplan check (die area, grid, aspect, halos
+       inside the core) and sign-off's ``die_area_um2`` goal
+   * - 43
+     - The floorplan check fixed 52% starting utilization, a 1.5 aspect
+       and a keep-out of a fifth of the die height, so it would fail the
+       derivative at every landing and check the wrong square.
+     - serious
+     - Each level's outline targets stand in its file under ``levels/``,
+       which the floorplan script and the floorplan check read; the
+       specification's Compact derivative section gives them with their
+       reasons.
+     - the floorplan check on both levels in CI, seen to fail on derivative
+       copies with the keep-out at a fifth of the height and with a macro
+       halo across the core edge
+   * - 44
+     - Nothing showed release 2.2 rebuilt exactly from main. A second
+       outline edits the shared stage scripts, and ``[[rebuilt]]`` and the
+       record check would pass a one-site move of a tap or spare.
+     - serious
+     - Release 2.2's settings stay in the stage scripts and the derivative's
+       in a file of its own. The SHA-256 of release 2.2's placed DEF, final
+       DEF and final netlist at 8 threads are committed with their
+       generator (``views/2.2/layout.sha256``, ``scripts/layout_sums.py``).
+     - the sums check, on the placed DEF in CI and on the final files in
+       ``make signoff``, seen to fail on a build with one M9 strap group
+       moved by one track
+   * - 45
+     - Raising the power-up minimum would ask more of every SoC and change
+       release 2.2's contract, for an unknown that only four-state power-up
+       flops produce; a sweep of hold lengths on the three-edge synchronizer
+       model would pass at every length.
+     - serious
+     - The minimum stays four cycles of the slower clock. The formal proof
+       covers recovery from any starting state under that assumption, and
+       the item stays a listed weakness with its reason.
+     - none; the README's weaknesses list keeps it
+   * - 46
+     - Both products carried the cell name ``cbuf``, so one engine could
+       not hold release 2.2 in some clusters and the derivative in another.
+     - serious
+     - The derivative's hand-off views carry the cell name
+       ``cbuf_compact``, renamed in the hand-off step with no change to the
+       RTL or the layout.
+     - ``[[rebuilt]]`` on ``views/3.0``, and the cell name check, seen to
+       fail on copies with the LEF, one timing model, the netlist or the
+       GDS left as ``cbuf``
+   * - 47
+     - A new locked limits file makes clean checkouts of releases 2.2 and
+       2.1 fail ``signoff lock`` on the missing file.
+     - minor
+     - The README's rebuild notes say so.
+     - ``signoff lock`` in clean checkouts of 530e2d8 and ef6c318
+   * - 48
+     - The CI sign-off runs wrote to fixed folders, which a second level's
+       run would empty, and the RTL and bench checks are the same for both
+       levels.
+     - minor
+     - They run once. Each level's flow to placement, own checks, lock
+       check and early run use folders of their own.
+     - ``.ci/run``
+   * - 49
+     - At release 2.2's stack places the band under both activation stacks
+       is smaller than the FIFO storage alone.
+     - minor
+     - Buffer A's stack moves north to the core edge, clear of the
+       keep-out.
+     - the derivative's first placement, its density map and timing

@@ -27,6 +27,12 @@ Releases
      - commit
      - ``core_clk``
      - views
+   * - 3.0, compact derivative ``cbuf_compact``
+     - named in the README
+     - 0.833 ns (1.2 GHz)
+     - ``views/3.0``: abstract, six timing models, hand-off SDC, netlist and
+       GDS; all views under ``build/cbuf_1200_compact/views`` after ``make
+       backend LEVEL=cbuf_1200_compact`` on its commit
    * - 2.2
      - named in the README
      - 0.833 ns (1.2 GHz)
@@ -144,6 +150,87 @@ Release 2.0 changed for the top, against release 1.1:
   timing: a top that reads release 1.1's models at 1.2 GHz times the block
   wrongly.
 
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is a second product for a cluster with less room, the cell
+``cbuf_compact``. It is the 1.2 GHz block of release 2.2 on a die of
+25,796 um2 instead of 28,666 um2, from the same RTL, under the same limits
+and power goal. Its views carry the cell name ``cbuf_compact``, so that one
+engine can hold release 2.2 (``cbuf``) in some clusters and the derivative
+in another; the hand-off step renames the cell, and the RTL module inside
+both is ``cbuf``. The rest of these notes gives release 2.2's figures; this
+section gives the derivative's where they differ, from run 19.
+
+What stays:
+
+* The pin order and edges: the same 704 pins, PE pins on the west in lane
+  order with lane 0 southmost and the handshake pins between lanes 7 and 8,
+  every other pin on the south, each on release 2.2's layer. ``make views``
+  compares the derivative's abstract with ``views/2.2/cbuf.lef`` for this.
+* The latencies (index read to operand 5 cycles, writeback to line store
+  5), the credit loop, the reset rules and the scan chains' lengths and
+  polarities (627 and 628 flops on ``noc_clk``, 563 and 564 on
+  ``core_clk``).
+* The limits of the 1.2 GHz grade, the port budgets of the SDC and the
+  95.0 mW power goal in the sustained run.
+* The keep-out's size and blockages: a 41.04 um square at the die's
+  northeast corner, open to the top below M5.
+
+What changes:
+
+.. list-table:: Derivative against release 2.2 (run 19, final DEF and hand-off views)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 2.2
+     - release 3.0
+   * - cell name
+     - ``cbuf``
+     - ``cbuf_compact``
+   * - die
+     - 139.70 x 205.20 um, 28,666 um2
+     - 133.81 x 192.78 um, 25,796 um2
+   * - core
+     - 131.06 x 196.56 um
+     - 125.17 x 184.14 um
+   * - keep-out
+     - (98.66, 164.16) to (139.70, 205.20) um, a fifth of the height
+     - (92.77, 151.74) to (133.81, 192.78) um, 21.3% of the height
+   * - west pins: lanes 0 to 7, handshake, lanes 8 to 15
+     - y = 4.81 to 101.15, 101.87 to 103.36, 104.08 to 200.41 um
+     - y = 4.76 to 94.96, 95.63 to 97.16, 97.84 to 188.03 um
+   * - south pins: scan, control and core clock, NoC fill, NoC drain
+     - x = 7.50 to 43.50, 44.65 to 48.16, 69.32 to 101.96, 102.49 to
+       135.13 um
+     - x = 7.40 to 40.86, 41.96 to 45.18, 66.06 to 97.40, 97.88 to
+       129.23 um
+   * - M9 supply pins (west edge of each group of four straps)
+     - x = 7.58, 19.27, 30.99, 41.34, 55.47, 75.24, 87.62, 100.01,
+       112.41, 124.81 um
+     - x = 7.07, 18.19, 28.96, 38.32, 52.45, 72.00, 85.00, 95.60,
+       106.20, 118.92 um
+   * - utilization routed
+     - 57.8%
+     - 64.6%
+   * - spare clusters
+     - 51 (714 cells, 102 flops)
+     - 56 (784 cells, 87 flops on ``core_clk`` and 25 on ``noc_clk``)
+   * - ``core_clk`` insertion and skew at SS (final report)
+     - 203.8 ps, 26.8 ps
+     - 213.0 ps, 28.0 ps
+   * - ``noc_clk`` insertion and skew at SS (final report)
+     - 164.0 ps, 22.8 ps
+     - 122.2 ps, 21.5 ps
+   * - timing models and hand-off SDC
+     - ``views/2.2`` (SDC under ``build/cbuf/views``)
+     - ``views/3.0``, with the derivative's own arcs and port budgets
+
+A top that places the derivative needs its own abstract and models: the
+pins, straps and keep-out stand elsewhere, and the clock insertion and arcs
+differ. Power and drop are in the README's release 3.0 section.
+
 Outline and pins
 ----------------
 
@@ -168,7 +255,7 @@ M8 and M9 supply ring. Signal pins stand on the west and south edges only.
      - (98.66, 164.16) to (139.70, 205.20) um, a 41.04 um square at the
        die's corner
    * - utilization
-     - 52.2% of the core at the floorplan, 57.6% routed (final report)
+     - 52.2% of the core at the floorplan, 57.8% routed (run 17, final report)
 
 The signal pins lie on the die edge, at x = 0 on the west and at y = 0 on the
 south. Each PE lane ``i``

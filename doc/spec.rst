@@ -1052,3 +1052,136 @@ The own and sign-off checks treat the spares as follows.
    * - sign-off ``electrical``, ``slack``, constraint checks
      - the flops' clock pins are timed on their trees; the data pins are
        tied, so they start no path
+
+Compact derivative
+------------------
+
+Release 3.0 adds a second product for an engine cluster with less room:
+the level ``cbuf_1200_compact``, with the RTL, limits, power goal and
+sign-off bench of the 1.2 GHz grade, on a die of at most 25,800 um2, 10%
+under the 28,666 um2 of release 2.2. Release 2.2 stays the block on the
+outline of the Floorplan section. The derivative's targets and the
+settings in which it differs stand in ``levels/cbuf_1200_compact.tcl``,
+which the floorplan script, the grid, the placement and the floorplan
+check read; release 2.2's targets stand in ``levels/cbuf_1200.tcl`` and its
+settings in the stage scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - target
+     - derivative
+     - reason
+   * - die area
+     - at most 25,800 um2
+     - the cluster's room, 10% under release 2.2
+   * - grid
+     - 0.27 um rows, 0.054 um sites, 4.32 um margins
+     - as release 2.2; the margin holds the M8 and M9 ring
+   * - aspect (core height over width)
+     - 1.3 to 1.6
+     - the height stays the longer side, so that the PE pins still meet
+       the west edge over four lane slices
+   * - utilization at the floorplan
+     - 59% +- 2
+     - set by the die cap; the 52% and 1.5:1 of the requirements belong
+       to the block on its own outline
+   * - keep-out
+     - 41.04 um square at the northeast corner
+     - it holds the SoC's process and thermal monitor, whose size does not
+       change with the block; it is no longer a fifth of the height
+   * - macro halos
+     - 2 um, inside the core, or the macro flush with the core edge
+     - a halo across the edge leaves a sliver of rows that no cell can use
+   * - layers, supply pins, ring margin
+     - as release 2.2
+     - signals on M1 to M7, M8 and M9 for power, supply pins on M9
+   * - pin edges and order
+     - as release 2.2
+     - PE pins on the west in lane order, lane 0 southmost, handshake pins
+       in the middle, every other pin on the south; positions follow the
+       new edges
+
+The four-high macro stacks set the height. At release 2.2's slice pitch,
+four 42 um macros with 2 um halos need about 184 um of core (682 rows), and
+the widest die under the cap is then 2,318 sites (133.81 x 192.78 um,
+25,796 um2), with the top stacks 1.74 um below the core edge and their
+halos across it. At the 43.2 um pitch of the activation stacks (20 steps of
+2.16 um) a four-high stack spans 171.6 um, and 175.6 um with its end halos,
+so the same 682 rows hold it with 8.5 um to spare. The derivative keeps
+those rows and the 2,318 sites, and the spare height goes to the south band:
+the lane stacks stand at 12.96 um, the highest place on the 2.16 um grid
+that keeps their top halos in the core, which leaves 6.6 um of rows under
+them. The strips and channels keep release 2.2's shares of the free width,
+so each is about 8% narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - derivative
+   * - core
+     - 131.06 x 196.56 um (25,761 um2)
+     - 125.17 x 184.14 um (23,049 um2)
+   * - die
+     - 139.70 x 205.20 um (28,666 um2)
+     - 133.81 x 192.78 um (25,796 um2)
+   * - aspect, core and die
+     - 1.50, 1.47
+     - 1.47, 1.44
+   * - keep-out, share of the die height
+     - 41.04 um, 20%
+     - 41.04 um, 21.3%
+   * - columns, x (um): west strip, base, lane channel, index, buffer A,
+       activation channel, buffer B
+     - 4.3, 17.3, 25.6, 49.3, 69.1, 85.8, 118.6 to 135.4
+     - 4.3, 16.2, 24.6, 46.3, 65.8, 82.6, 112.8 to 129.5
+   * - lane macros
+     - one lane to a quarter of the core height
+     - from y = 12.96 um at a 43.2 um pitch, lane 0 southmost
+   * - buffer A (prefix, line_lo, line_hi)
+     - 32.40 to 160.80 um, ending 2 um below the keep-out
+     - 56.16 to 184.56 um, ending at the lane stacks' top
+   * - buffer B
+     - 32.40 to 160.80 um
+     - 19.44 to 147.84 um, ending 2 um below the keep-out
+   * - PE pin slice (each of 16)
+     - 12.16 um
+     - 11.38 um
+   * - utilization at the floorplan
+     - 52.2%
+     - 58.4% (4,666 um2 of cells, 8,674 um2 of macros, 4,323 taps)
+
+Buffer B stands under the keep-out and must end 2 um below it, which leaves
+13.1 um of rows under it. With buffer A ending there as well, as in release
+2.2, the band under both stacks would keep about 830 um2 of rows, less than
+the FIFO storage alone (about 1,120 um2 of scan flops). Buffer A is clear of
+the keep-out, so its stack moves north to end with the lane stacks, and the
+band under it, 49.8 um tall beside the NoC pins, holds the FIFOs, the
+command unit and the reset synchronizers.
+
+The 43.2 um pitch also allows release 2.2's width with 651 rows (139.70 x
+184.41 um, 25,762 um2), which keeps every channel's width. That outline was
+placed, routed and signed off first (run 19). Buffer B then left 4.5 um of
+rows under it, the NoC drain port's output registers stood farther from
+their pins, and the routed block kept 14 ps less setup at SS and needed 253
+more hold buffers (2,373 against 2,120, of 2,500 allowed). The narrower
+channels showed no more routing demand at global route (16.7% in both, no
+overflow), so the derivative takes the narrower, taller outline.
+
+The grid keeps release 2.2's rules: a strap group in every strip, channel
+and macro column, every row point within 8 um of a group, each net's straps
+at most 25 um apart, and nothing in the keep-out below M5. The derivative's
+ten groups stand one in the middle of the west strip, the base column, the
+lane channel, the delta column, the index column, buffer A and buffer B, and
+three across the 30 um activation channel, as in release 2.2. The rows
+between buffer A's halo and the keep-out (84.6 to 92.7 um) form a piece of
+their own, which the first of these three lies in. The grid script checks
+the rules on every build.
+
+The spare clusters keep release 2.2's rules. In the derivative the tree costs
+some compressor, decompressor and FIFO endpoints more than 20 ps, and later
+stages move some cells a few um, so the plan takes endpoints up to 140 ps of
+placement slack instead of 120 ps, within 8 um instead of 9 um.
