@@ -416,7 +416,8 @@ def macro_halo_crossed(floorplan, sizes, halo):
 
 # OUTLINE CASES
 # The keep-out is measured from the north-east corner, so only the west edge moves, by enough
-# sites to take the aspect below the level's least.
+# sites to take the aspect below the level's least. Where the west margin is too narrow for
+# that, the die's west edge moves out with the core's, so the margin there falls to zero.
 def core_wider(floorplan, aspect_min):
     layout = floorplan.copy()
     west, south, east, north, _ = core(layout)
@@ -434,8 +435,12 @@ def core_wider(floorplan, aspect_min):
         return f"ROW {name} {site} {int(x) - sites * int(step)} {y} {orient} DO {int(count) + sites} BY 1 STEP {step} 0 ;"
 
     layout.head = ROW.sub(widen, layout.head)
-    if west - sites * step < 0 or not moved:
-        raise ValueError(f"the core cannot be widened by {sites} sites inside the die")
+    if not moved:
+        raise ValueError("no row starts at the core's west edge")
+    if west - sites * step < 0:
+        die = die_area(layout)
+        wider = f"DIEAREA ( {west - sites * step} 0 ) ( {die.group(1)} {die.group(2)} ) ;"
+        layout.head = layout.head.replace(die.group(0), wider)
     print(f"core_wider: {sites} sites, aspect {(north - south) / (east - west + sites * step):.4f}")
     return layout
 
