@@ -183,12 +183,33 @@ reach the stage that gives the figure.
      - 5 edges at the last global route
      - 0
      - 34,461 cells (714 spares), 57.8%; 91.94 mW
+   * - 19
+     - 2d463a1
+     - compact derivative; two outlines routed, whole sign-off and
+       ``--record``
+     - 0 (worst +55.1)
+     - 0
+     - +13.9 (FF)
+     - 1 edge at the last global route
+     - 0
+     - 34,939 cells (784 spares), 64.6%; 91.93 mW; die 25,796 um2
+   * - 20
+     - 8d2f5f3
+     - release 3.0, clean ``make signoff`` of both levels and ``--release``
+       of both
+     - 0 (worst +55.1; +43.5 for ``cbuf_1200``)
+     - 0
+     - +13.9 (FF)
+     - 1 edge at the last global route
+     - 0
+     - as runs 19 and 17, rebuilt byte for byte
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
 to 09 are at 0.937 ns, runs 10 and on at 0.833 ns (the 1.2 GHz grade).
 ``signoff.csv`` holds the main figures of run 06 under ``cbuf``, those of
-run 08 under ``cbuf_eco1`` and those of run 11 under ``cbuf_1200``, written
+run 08 under ``cbuf_eco1``, those of run 17 under ``cbuf_1200`` and those of
+run 19 under ``cbuf_1200_compact``, written
 by the sign-off command's ``--record`` option, for its record check. Run 08 routed eight nets again
 by an incremental global route, which printed no overflow figure, and a
 detailed route with 0 violations.
@@ -230,3 +251,8 @@ Records:
   NoC drain family recovered at the drain output register's clock.
 * ``18_release_2_2.rst``: release 2.2 from a clean checkout, and release 2.1
   rebuilt beside the current lock.
+* ``19_compact_derivative.rst``: the level ``cbuf_1200_compact``, release 2.2
+  kept byte for byte, two outlines under the 25,800 um2 cap placed, routed
+  and compared, the spare plan of the derivative and its closure.
+* ``20_release_3_0.rst``: release 3.0 from a clean checkout, both levels
+  signed off, release 2.2's layout rebuilt byte for byte.
