@@ -79,3 +79,9 @@ Each report gives ``"release": true`` and no check left unrun. The runs took
 Commits after 8d2f5f3 add this record, the runs table's row and the README's
 naming of the release commit; none changes RTL, constraints, flow, sign-off
 configuration or views.
+
+CI, ``.ci/run`` on a clean clone of 9e36712 with an empty HOME, passed in
+12.8 minutes: the RTL and bench checks once, then each level's flow to
+placement, own checks with their bad inputs, release 2.2's placed layout
+sums with the moved-strap build failing them, the scan shift, and each
+level's lock and early sign-off runs.
