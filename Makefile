@@ -10,18 +10,21 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 # LEVELS
-# The project signs off two levels of the same RTL: cbuf_1200, the block on the requirements'
-# outline, and cbuf_1200_compact, its compact derivative. LEVEL picks the one that a make run
-# builds; each has a make file under levels/ that names its build folder, sign-off configuration,
-# outline targets, settings and release.
-LEVELS = cbuf_1200 cbuf_1200_compact
+# The project signs off three levels: cbuf_1200, the block on the requirements' outline,
+# cbuf_1200_compact, its compact derivative, and cbuf_1333, the 1.333 GHz speed grade on
+# cbuf_1200's outline. LEVEL picks the one that a make run builds; each has a make file under
+# levels/ that names its build folder, design file, sign-off configuration, outline targets,
+# settings and release. The design file gives the clock periods to synthesis, the SDC files,
+# the flow and the benches, design.json unless the level names another.
+LEVELS = cbuf_1200 cbuf_1200_compact cbuf_1333
 LEVEL ?= cbuf_1200
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 include levels/$(LEVEL).mk
+DESIGN_FILE ?= design.json
 LEVEL_FILES = $(sort $(LEVEL_TARGETS) $(LEVEL_SETTINGS))
-export LEVEL_TARGETS LEVEL_SETTINGS
+export LEVEL_TARGETS LEVEL_SETTINGS DESIGN_FILE
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
@@ -77,7 +80,6 @@ $(KIT_DONE): build/kit/asap7.sha
 # SYNTHESIS
 RTL_FILES ?= rtl/cbuf_pkg.sv $(filter-out rtl/cbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/cbuf_func.sdc
-DESIGN_FILE = design.json
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 SLVT_LIMIT = 32
 SYNTH_DIR = $(BUILD)/synth
@@ -203,14 +205,22 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 # The macro clock check is bound into every memory wrapper in the same way. In each core cycle
 # its macro's clock must rise once if the wrapper's ce or scan_en is high and not at all if
 # neither is, and a run fails without a line of 0 faults for each of the 18 macros.
-TEST_DIR = $(REPORTS)/test
-VERIF_DIR = $(BUILD)/verif
+#
+# The benches are keyed to core periods, not to levels: each level runs them at the core period
+# of its design file, into build/bench/PERIOD, so that levels of one period share their runs. The
+# bench builds do not depend on the period and are shared by all in build/verif; bench-builds
+# makes them all, ahead of period sets that run side by side.
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print("%.3f" % next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "core_clk"))')
+BENCH_DIR = build/bench/$(BENCH_PERIOD_NS)
+TEST_DIR = $(BENCH_DIR)/test
+VERIF_DIR = build/verif
+BENCH_STAMPS = $(VERIF_DIR)/stamps
+LAYOUT_TEST_DIR = $(REPORTS)/test
+LAYOUT_VERIF_DIR = $(BUILD)/verif
 BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv \
   tb/models/ICGx2_ASAP7_75t_L.sv
 BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv tb/cbuf_macro_clock_check.sv
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/cbuf_tb_player.sv $(BENCH_CHECKS)
-BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "core_clk"))')
-
 BENCH_TAIL = grep -v -e '^macro clock check ' -e '^macro selects '
 
 define bench_passed
@@ -241,10 +251,12 @@ endef
 
 # $(call bench_build,NAME,TOP,SOURCES,OPTIONS)
 define bench_build
-$(STAMPS)/bench_$(1).sha: FORCE
+$(BENCH_STAMPS)/bench_$(1).sha: FORCE
 	$$(call stamp,$(3) tb/$(2).sv,$(BENCH_BUILD) $(4) $$(BENCH_VERSIONS))
 
-$(VERIF_DIR)/$(1)/V$(2): $(STAMPS)/bench_$(1).sha
+BENCH_BUILDS += $(VERIF_DIR)/$(1)/V$(2)
+
+$(VERIF_DIR)/$(1)/V$(2): $(BENCH_STAMPS)/bench_$(1).sha
 	@mkdir -p $(VERIF_DIR)
 	$(BENCH_BUILD) $(4) --top-module $(2) -Mdir $(VERIF_DIR)/$(1) $(3) tb/$(2).sv > $(VERIF_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(VERIF_DIR)/$(1).log; exit 1; }
@@ -284,10 +296,10 @@ $(eval $(call depth_run,2,free))
 $(eval $(call depth_run,6,short))
 $(eval $(call depth_run,7,full))
 
-credit-grid: $(REPORTS)/credit_grid.txt
+credit-grid: $(BENCH_DIR)/credit_grid.txt
 	@cat $<
 
-$(REPORTS)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$(depth)/Vcbuf_depth_tb) \
+$(BENCH_DIR)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$(depth)/Vcbuf_depth_tb) \
   tests/cases/workload.hex
 	@mkdir -p $(TEST_DIR)/grid
 	{ printf 'depth'; for delay in $(GRID_DELAYS); do printf '  e=%-4s' $$delay; done; echo; \
@@ -332,7 +344,7 @@ $(eval $(call bench_build,jitter,cbuf_tb,$(JITTER_SOURCES)))
 $(eval $(call bench_build,plain,cbuf_tb,$(BENCH_SOURCES)))
 $(eval $(call bench_build,naive_fifo,cbuf_tb,$(NAIVE_SOURCES)))
 
-$(STAMPS)/bench_naive_fifo.sha: $(NAIVE_FIFO)
+$(BENCH_STAMPS)/bench_naive_fifo.sha: $(NAIVE_FIFO)
 
 $(NAIVE_FIFO): rtl/cbuf_async_fifo.sv tests/cases/naive_fifo_reset.py
 	python3 tests/cases/naive_fifo_reset.py --rtl $< --out $@
@@ -371,6 +383,49 @@ $(TEST_DIR)/naive_fifo.log: $(VERIF_DIR)/naive_fifo/Vcbuf_tb $(foreach case,$(NA
 	echo "the reset cases fail on the naive FIFO with every seed" >> $@.new
 	mv $@.new $@
 
+# SHARED EDGES
+# At 0.750 ns the rising edges of both clocks meet every 3.75 ns; at 0.833 ns the benches' 1 ps
+# step rounds the half period to 417 ps, and they meet every 521.25 ns. A change launched on a
+# shared edge must reach each synchronizer model as a change just after that edge, in the
+# two-state and the four-state simulator alike. The bench must fail on a copy of the plain
+# synchronizer whose first stage samples half a ps after the edge, on shared edges alone.
+LATE_SYNC = $(VERIF_DIR)/late_sync/cbuf_sync.sv
+SHARED_EDGE_RUNS = $(addprefix $(TEST_DIR)/,shared_edge_plain.log shared_edge_jitter.log shared_edge_four_state.log \
+  shared_edge_late.log)
+
+$(eval $(call bench_build,shared_edge_plain,cbuf_shared_edge_tb,rtl/cbuf_sync.sv))
+$(eval $(call bench_build,shared_edge_jitter,cbuf_shared_edge_tb,$(JITTER_MODEL)))
+$(eval $(call bench_build,shared_edge_late,cbuf_shared_edge_tb,$(LATE_SYNC)))
+
+$(BENCH_STAMPS)/bench_shared_edge_late.sha: $(LATE_SYNC)
+
+$(LATE_SYNC): rtl/cbuf_sync.sv tests/cases/late_sample_sync.py
+	python3 tests/cases/late_sample_sync.py --rtl $< --out $@
+
+$(TEST_DIR)/shared_edge_%.log: $(VERIF_DIR)/shared_edge_%/Vcbuf_shared_edge_tb
+	@mkdir -p $(TEST_DIR)
+	$< +period_ns=$(BENCH_PERIOD_NS) +model=$(if $(filter jitter,$*),jitter,plain) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(bench_passed)
+
+$(BENCH_DIR)/stamps/shared_edge_four_state.sha: FORCE
+	$(call stamp,rtl/cbuf_sync.sv tb/cbuf_shared_edge_tb.sv,$(FOUR_STATE_SIM) $(BENCH_VERSIONS))
+
+$(TEST_DIR)/shared_edge_four_state.log: $(BENCH_DIR)/stamps/shared_edge_four_state.sha
+	@mkdir -p $(TEST_DIR)
+	$(FOUR_STATE_SIM) cbuf_shared_edge_tb rtl/cbuf_sync.sv tb/cbuf_shared_edge_tb.sv +period_ns=$(BENCH_PERIOD_NS) \
+	  +model=plain > $@ 2>&1
+	$(bench_passed)
+
+# The late copy must fail, and only on launches on shared edges.
+$(TEST_DIR)/shared_edge_late.log: $(VERIF_DIR)/shared_edge_late/Vcbuf_shared_edge_tb
+	@mkdir -p $(TEST_DIR)
+	$< +period_ns=$(BENCH_PERIOD_NS) +model=plain > $@.new 2>&1 || true
+	@tail -n 8 $@.new | grep -qx 'BENCH FAIL' || { tail -20 $@.new; echo "the shared-edge bench passed the late synchronizer"; exit 1; }
+	@grep -q ' launched on a shared edge, q followed on receiving edge E + 0$$' $@.new && \
+	  ! grep ' launched, q followed' $@.new || { echo "the late synchronizer failed off the shared edges"; exit 1; }
+	echo "the shared-edge bench fails the late synchronizer on $$(grep -c 'launched on a shared edge' $@.new) shared edges" >> $@.new
+	mv $@.new $@
+
 # BROKEN HANDSHAKE
 # The reset handshake check must fail on a copy of the FIFO in which the write side acknowledges a
 # read side request without clearing and leaves its hold with its own request still up. The port
@@ -381,7 +436,7 @@ BROKEN_SOURCES = $(filter-out rtl/cbuf_async_fifo.sv,$(RTL_FILES)) $(BROKEN_FIFO
 
 $(eval $(call bench_build,broken_handshake,cbuf_tb,$(BROKEN_SOURCES)))
 
-$(STAMPS)/bench_broken_handshake.sha: $(BROKEN_FIFO)
+$(BENCH_STAMPS)/bench_broken_handshake.sha: $(BROKEN_FIFO)
 
 $(BROKEN_FIFO): rtl/cbuf_async_fifo.sv tests/cases/broken_handshake_fifo.py
 	python3 tests/cases/broken_handshake_fifo.py --rtl $< --out $@
@@ -403,8 +458,8 @@ ROOM_SOURCES = $(filter-out rtl/cbuf_cmd.sv,$(RTL_FILES)) $(BENCH_MODELS) tb/cbu
 
 $(foreach room,over under,$(eval $(call bench_build,room_$(room),cbuf_tb,$(ROOM_SOURCES) $(VERIF_DIR)/room_$(room)/cbuf_cmd.sv)))
 
-$(STAMPS)/bench_room_over.sha: $(VERIF_DIR)/room_over/cbuf_cmd.sv
-$(STAMPS)/bench_room_under.sha: $(VERIF_DIR)/room_under/cbuf_cmd.sv
+$(BENCH_STAMPS)/bench_room_over.sha: $(VERIF_DIR)/room_over/cbuf_cmd.sv
+$(BENCH_STAMPS)/bench_room_under.sha: $(VERIF_DIR)/room_under/cbuf_cmd.sv
 
 $(VERIF_DIR)/room_%/cbuf_cmd.sv: rtl/cbuf_cmd.sv tests/cases/drain_room_cmd.py
 	python3 tests/cases/drain_room_cmd.py --rtl $< --room $* --out $@
@@ -432,8 +487,8 @@ LONE_ROW = '^  expected 0\{24\}[0-9a-f]\{8\}$$'
 $(foreach fault,$(PREFIX_FAULTS),\
   $(eval $(call bench_build,prefix_$(fault),cbuf_tb,$(PREFIX_SOURCES) $(VERIF_DIR)/prefix_$(fault)/cbuf_compress.sv)))
 
-$(STAMPS)/bench_prefix_pair.sha: $(VERIF_DIR)/prefix_pair/cbuf_compress.sv
-$(STAMPS)/bench_prefix_upper.sha: $(VERIF_DIR)/prefix_upper/cbuf_compress.sv
+$(BENCH_STAMPS)/bench_prefix_pair.sha: $(VERIF_DIR)/prefix_pair/cbuf_compress.sv
+$(BENCH_STAMPS)/bench_prefix_upper.sha: $(VERIF_DIR)/prefix_upper/cbuf_compress.sv
 
 $(VERIF_DIR)/prefix_%/cbuf_compress.sv: rtl/cbuf_compress.sv tests/cases/prefix_last_word.py
 	python3 tests/cases/prefix_last_word.py --rtl $< --fault $* --out $@
@@ -468,8 +523,8 @@ GATE_SOURCES = $(filter-out rtl/cbuf_sram_256x64.sv,$(RTL_FILES)) $(BENCH_MODELS
 $(foreach fault,$(GATE_FAULTS),\
   $(eval $(call bench_build,gate_$(fault),cbuf_tb,$(GATE_SOURCES) $(VERIF_DIR)/gate_$(fault)/cbuf_sram_256x64.sv)))
 
-$(STAMPS)/bench_gate_open.sha: $(VERIF_DIR)/gate_open/cbuf_sram_256x64.sv
-$(STAMPS)/bench_gate_drop.sha: $(VERIF_DIR)/gate_drop/cbuf_sram_256x64.sv
+$(BENCH_STAMPS)/bench_gate_open.sha: $(VERIF_DIR)/gate_open/cbuf_sram_256x64.sv
+$(BENCH_STAMPS)/bench_gate_drop.sha: $(VERIF_DIR)/gate_drop/cbuf_sram_256x64.sv
 
 $(VERIF_DIR)/gate_%/cbuf_sram_256x64.sv: rtl/cbuf_sram_256x64.sv tests/cases/macro_clock_gate.py
 	python3 tests/cases/macro_clock_gate.py --rtl $< --fault $* --out $@
@@ -491,20 +546,25 @@ $(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
 # Every run takes the grade's core period, so each is made again when the design file changes.
 BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
-  gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) \
-  $(REPORTS)/credit_grid.txt
+  gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(SHARED_EDGE_RUNS) \
+  $(BENCH_DIR)/credit_grid.txt
 
 $(BENCH_RUNS): $(DESIGN_FILE)
+
+.PHONY: bench-builds
+
+# The builds that test and reset-seeds run; credit-grid's other depths are built when it runs.
+bench-builds: $(filter-out $(foreach depth,3 4 5 8,$(VERIF_DIR)/depth$(depth)/%),$(BENCH_BUILDS))
 
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
-  $(TEST_DIR)/prefix_last_word.log
-	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' \
+  $(TEST_DIR)/prefix_last_word.log $(SHARED_EDGE_RUNS)
+	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' -e '^shared edges' \
 	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log \
-	    %prefix_last_word.log,$^)
+	    %prefix_last_word.log %shared_edge_late.log,$^)
 	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
-	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log
+	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(TEST_DIR)/shared_edge_late.log
 
 # MACRO SELECTS
 # Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,
@@ -512,7 +572,7 @@ test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.lo
 SELECT_FROM_NS = 287.0
 SELECT_TO_NS = 412.0
 
-macro-selects: $(REPORTS)/macro_selects.txt
+macro-selects: $(BENCH_DIR)/macro_selects.txt
 	@cat $<
 
 $(TEST_DIR)/macro_selects.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/workload.hex
@@ -523,7 +583,7 @@ $(TEST_DIR)/macro_selects.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/workload.
 	$(handshake_checked)
 	$(macro_clock_checked)
 
-$(REPORTS)/macro_selects.txt: $(TEST_DIR)/macro_selects.log
+$(BENCH_DIR)/macro_selects.txt: $(TEST_DIR)/macro_selects.log
 	awk -v memories='$(MACRO_MEMORIES)' -v period=$(BENCH_PERIOD_NS) \
 	  '/^macro selects / { selects[$$3] = $$9; cycles[$$3] = $$11; window = $$5 " to " $$7 } \
 	  END { count = split(memories, memory, " "); \
@@ -559,10 +619,10 @@ $(TEST_DIR)/reset_seeds.txt: $(VERIF_DIR)/jitter/Vcbuf_tb $(VERIF_DIR)/plain/Vcb
 	mv $@.new $@
 
 # The four-state simulator shows an unknown control output that the two-state builds hide.
-$(STAMPS)/bench_xcheck.sha: FORCE
+$(BENCH_DIR)/stamps/xcheck.sha: FORCE
 	$(call stamp,$(BENCH_SOURCES) tb/cbuf_xcheck_tb.sv tests/cases/xcheck.hex,$(FOUR_STATE_SIM) $(BENCH_VERSIONS))
 
-$(TEST_DIR)/xcheck.log: $(STAMPS)/bench_xcheck.sha
+$(TEST_DIR)/xcheck.log: $(BENCH_DIR)/stamps/xcheck.sha
 	@mkdir -p $(TEST_DIR)
 	$(FOUR_STATE_SIM) cbuf_xcheck_tb $(BENCH_SOURCES) tb/cbuf_xcheck_tb.sv +test=xcheck +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1
 	$(bench_passed)
@@ -610,7 +670,7 @@ SCAN_SOURCES = scripts/scan_shift_bench.py scripts/cell_counts.py tb/cbuf_scan_s
 SCAN_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv
 BROKEN_CHAIN = 5
 
-scan-shift: $(TEST_DIR)/scan_shift_placed.log $(TEST_DIR)/scan_shift_broken.log
+scan-shift: $(LAYOUT_TEST_DIR)/scan_shift_placed.log $(LAYOUT_TEST_DIR)/scan_shift_broken.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
 # $(call scan_shift,NAME,NETLIST,PREREQUISITE,CHAINS)
@@ -618,22 +678,22 @@ define scan_shift
 $(STAMPS)/scan_shift_$(1).sha: $(3) FORCE
 	$$(call stamp,$(2) $(4) $(SCAN_SOURCES) build/kit/asap7.sha,$(FOUR_STATE_SIM) $$(BENCH_VERSIONS))
 
-$(TEST_DIR)/scan_shift_$(1).log: $(STAMPS)/scan_shift_$(1).sha
-	@mkdir -p $(TEST_DIR)
-	python3 scripts/scan_shift_bench.py --netlist $(2) --chains $(4) --out $(VERIF_DIR)/scan_$(1) \
+$(LAYOUT_TEST_DIR)/scan_shift_$(1).log: $(STAMPS)/scan_shift_$(1).sha
+	@mkdir -p $(LAYOUT_TEST_DIR)
+	python3 scripts/scan_shift_bench.py --netlist $(2) --chains $(4) --out $(LAYOUT_VERIF_DIR)/scan_$(1) \
 	  $(LIB_FILES_SS) > $$@ 2>&1 || { cat $$@; exit 1; }
-	$(FOUR_STATE_SIM) cbuf_scan_shift_tb $(VERIF_DIR)/scan_$(1)/cells.sv $(SCAN_MODELS) $(2) tb/cbuf_scan_shift_tb.sv \
-	  +chains=$(VERIF_DIR)/scan_$(1)/chains.txt >> $$@ 2>&1
+	$(FOUR_STATE_SIM) cbuf_scan_shift_tb $(LAYOUT_VERIF_DIR)/scan_$(1)/cells.sv $(SCAN_MODELS) $(2) tb/cbuf_scan_shift_tb.sv \
+	  +chains=$(LAYOUT_VERIF_DIR)/scan_$(1)/chains.txt >> $$@ 2>&1
 	$$(bench_passed)
 endef
 
 $(eval $(call scan_shift,placed,$(BUILD)/placed.v,$(BUILD)/placed.odb,$(SCAN_CHAINS)))
 
-$(TEST_DIR)/scan_shift_broken.log: $(TEST_DIR)/scan_shift_placed.log tests/cases/break_scan_chain.py
+$(LAYOUT_TEST_DIR)/scan_shift_broken.log: $(LAYOUT_TEST_DIR)/scan_shift_placed.log tests/cases/break_scan_chain.py
 	python3 tests/cases/break_scan_chain.py --netlist $(BUILD)/placed.v --chains $(SCAN_CHAINS) \
-	  --chain $(BROKEN_CHAIN) --out $(VERIF_DIR)/scan_broken/cbuf_broken.v > $@ 2>&1 || { cat $@; exit 1; }
-	$(FOUR_STATE_SIM) cbuf_scan_shift_tb $(VERIF_DIR)/scan_placed/cells.sv $(SCAN_MODELS) $(VERIF_DIR)/scan_broken/cbuf_broken.v \
-	  tb/cbuf_scan_shift_tb.sv +chains=$(VERIF_DIR)/scan_placed/chains.txt >> $@ 2>&1
+	  --chain $(BROKEN_CHAIN) --out $(LAYOUT_VERIF_DIR)/scan_broken/cbuf_broken.v > $@ 2>&1 || { cat $@; exit 1; }
+	$(FOUR_STATE_SIM) cbuf_scan_shift_tb $(LAYOUT_VERIF_DIR)/scan_placed/cells.sv $(SCAN_MODELS) $(LAYOUT_VERIF_DIR)/scan_broken/cbuf_broken.v \
+	  tb/cbuf_scan_shift_tb.sv +chains=$(LAYOUT_VERIF_DIR)/scan_placed/chains.txt >> $@ 2>&1
 	@tail -n 8 $@ | grep -qx 'BENCH FAIL' && grep -q '^chain *$(BROKEN_CHAIN) .*: FAIL$$' $@ && grep -q '^15 of 16 chains pass' $@ \
 	  || { tail -20 $@; echo "the scan shift bench does not fail chain $(BROKEN_CHAIN) alone"; rm -f $@; exit 1; }
 
@@ -750,12 +810,13 @@ $(CHECKS_DIR)/docs_faults.txt: README.rst scripts/check_docs.py tests/cases/bad_
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-# RELEASE 2.2 LAYOUT
-# Release 2.2 is the base of a later metal-only fix, so main must rebuild its layout byte for byte.
-# The sums of its placed DEF, final DEF and final netlist are committed with their generator, at
-# the thread count of the release run. CI checks the placed DEF and make signoff the final files.
-# The check must fail on a build whose settings file moves one M9 strap group by one track.
-LAYOUT_SUMS = views/2.2/layout.sha256
+# RELEASED LAYOUTS
+# Releases 2.2 and 3.0 are the bases of later metal-only fixes, so main must rebuild their layouts
+# byte for byte. The sums of each one's placed DEF, final DEF and final netlist are committed with
+# their generator under its views, at the thread count of the release run. CI checks the placed
+# DEF and make signoff the final files. The check must fail on a build of release 2.2 whose
+# settings file moves one M9 strap group by one track.
+LAYOUT_SUMS = views/$(RELEASE)/layout.sha256
 LAYOUT_SUMS_CHECK = python3 scripts/layout_sums.py --build $(BUILD) --sums $(LAYOUT_SUMS) --threads $(THREADS)
 LAYOUT_FAULT_BUILD = build/layout_sums_fault
 LAYOUT_FAULT_SETTINGS = tests/cases/moved_strap.tcl
@@ -784,15 +845,33 @@ $(CHECKS_DIR)/layout_sums_fault.txt: $(BUILD)/placed.odb $(LAYOUT_FAULT_SETTINGS
 	mv $@.new $@
 
 # CI
-# The checks of the RTL and the benches run once, since both levels share them. Then each level
-# runs its flow to placement and its own checks in its own build folder.
-CI_SHARED = test reset-seeds check-memory-map check-docs
+# The checks of the documents and the memory map run once. The benches run once for each core
+# period of the levels, through one level of that period, after the bench builds that all periods
+# share. The period sets run side by side with the levels, each of which runs its flow to placement
+# and its own checks in its own build folder, one level after another. Each period set writes
+# its own log, whose end is shown.
+CI_SHARED = check-memory-map check-docs
+CI_BENCH = test reset-seeds
 CI_LEVEL = ci-flow equivalence checks check-faults scan-shift $(LEVEL_CI_CHECKS)
+PERIOD_LEVELS = cbuf_1200 cbuf_1333
+CI_LOGS = build/ci
 
-.PHONY: ci-level signoff-early
+.PHONY: ci-level ci-levels ci-periods signoff-early signoff-bench
 
-ci: $(CI_SHARED)
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
+ci: $(CI_SHARED) bench-builds
+	$(MAKE) -j 3 ci-periods ci-levels
+
+ci-periods: $(addprefix $(CI_LOGS)/bench_,$(addsuffix .done,$(PERIOD_LEVELS)))
+
+$(CI_LOGS)/bench_%.done: FORCE
+	@mkdir -p $(CI_LOGS)
+	$(MAKE) -j 1 LEVEL=$* $(CI_BENCH) > $(CI_LOGS)/bench_$*.log 2>&1 \
+	  || { tail -40 $(CI_LOGS)/bench_$*.log; echo "the benches of $* failed"; exit 1; }
+	@grep -h -e '^BENCH' -e '^reset seeds' $(CI_LOGS)/bench_$*.log | sort | uniq -c
+	touch $@
+
+ci-levels:
+	for level in $(LEVELS); do $(MAKE) -j 1 LEVEL=$$level ci-level || exit 1; done
 
 ci-level: $(CI_LEVEL)
 
@@ -801,13 +880,20 @@ include flow/backend.mk
 include handoff.mk
 
 # SIGN-OFF IN CI
-# The sign-off command's function checks on the sources, once, then each level's lock check and
-# its early checks of the constraints and taps on its placed DEF. Each run empties its own folder.
+# The sign-off command's function checks on the sources, once, its bench again at each other core
+# period, then each level's lock check and its early checks of the constraints and taps on its
+# placed DEF. Each run empties its own folder.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+	for level in $(filter-out $(LEVEL),$(PERIOD_LEVELS)); do \
+	  $(MAKE) LEVEL=$$level signoff-bench || exit 1; done
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-early || exit 1; done
+
+# The sign-off bench at another period, on the same RTL, whose mutants and coverage ran above.
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/bench_$(LEVEL)
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock -j $(THREADS) --out build/signoff/lock_$(LEVEL)
@@ -838,7 +924,7 @@ $(CHECKS_DIR)/spare_faults.txt: $(BUILD)/final.odb tests/cases/bad_spares.py tes
 checks-final: $(addprefix $(CHECKS_DIR)/,wide_ram_final.txt vt_share_final.txt floorplan_final.txt spare_faults.txt)
 	@tail -qn 1 $^
 
-scan-shift-final: $(TEST_DIR)/scan_shift_final.log
+scan-shift-final: $(LAYOUT_TEST_DIR)/scan_shift_final.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
 # Each command that fails sets the status with which make signoff ends.

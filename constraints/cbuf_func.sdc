@@ -1,13 +1,19 @@
 # CLOCK PERIODS
-# The grade's design file gives each functional period in ns. The crossing and reset bounds
-# are one functional core period, so they follow the grade too.
-set design_file [open design.json]
-set design_text [read $design_file]
-close $design_file
-regexp {"port": "core_clk",\s*"period_ns": ([0-9.]+)} $design_text -> core_period_ns
-regexp {"port": "noc_clk",\s*"period_ns": ([0-9.]+)} $design_text -> noc_period_ns
-set core_period [expr {round($core_period_ns * 1000)}]
-set noc_period [expr {round($noc_period_ns * 1000)}]
+# Each level's design file gives the functional periods in ns: the file that DESIGN_FILE names,
+# design.json by default. The crossing and reset bounds are one functional core period, so they
+# follow the level too. The hand-off SDC carries these periods as numbers.
+proc design_period_ps {port} {
+  set path [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp "\"port\": \"$port\",\\s*\"period_ns\": (\[0-9.\]+)" $text -> period_ns]} {
+    error "no period of $port in $path"
+  }
+  return [expr {round($period_ns * 1000)}]
+}
+set core_period [design_period_ps core_clk]
+set noc_period [design_period_ps noc_clk]
 
 # CORE_CLK
 create_clock -name core_clk -period $core_period [get_ports core_clk]

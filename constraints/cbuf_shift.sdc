@@ -1,10 +1,17 @@
 # CLOCK PERIODS
-# The crossing bounds are one functional core period, which the grade's design file gives in ns.
-set design_file [open design.json]
-set design_text [read $design_file]
-close $design_file
-regexp {"port": "core_clk",\s*"period_ns": ([0-9.]+)} $design_text -> core_period_ns
-set core_period [expr {round($core_period_ns * 1000)}]
+# The crossing bounds are one functional core period, which each level's design file gives in ns:
+# the file that DESIGN_FILE names, design.json by default. The hand-off SDC carries it as a number.
+proc design_period_ps {port} {
+  set path [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp "\"port\": \"$port\",\\s*\"period_ns\": (\[0-9.\]+)" $text -> period_ns]} {
+    error "no period of $port in $path"
+  }
+  return [expr {round($period_ns * 1000)}]
+}
+set core_period [design_period_ps core_clk]
 
 # CORE_CLK
 create_clock -name core_clk -period 10000 [get_ports core_clk]

@@ -1,4 +1,5 @@
 BUILD ?= build/cbuf
+DESIGN_FILE = design.json
 SIGNOFF_CONFIG = signoff/cbuf_1200.toml
 LEVEL_TARGETS = levels/cbuf_1200.tcl
 LEVEL_SETTINGS =

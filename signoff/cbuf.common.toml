@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cbuf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cbuf_shift.sdc"]
-
 # MACROS
 # The kit's models OR each write into the old word, so every shape is simulated with its own model.
 [[macro]]

@@ -1,6 +1,18 @@
 include = ["signoff/cbuf_1200.limits.toml", "signoff/cbuf.common.toml"]
 design = "design.json"
 
+# MODES
+# The SDC files take the clock periods from the level's design file.
+[[mode]]
+name = "func"
+sdc = ["constraints/cbuf_func.sdc"]
+vars = { DESIGN_FILE = "design.json" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbuf_shift.sdc"]
+vars = { DESIGN_FILE = "design.json" }
+
 [files]
 synth = "build/cbuf/synth/cbuf_synth.v"
 def = "build/cbuf/final.def"

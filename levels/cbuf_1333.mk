@@ -1,0 +1,12 @@
+BUILD ?= build/cbuf_1333
+DESIGN_FILE = design_1333.json
+SIGNOFF_CONFIG = signoff/cbuf_1333.toml
+LEVEL_TARGETS = levels/cbuf_1333.tcl
+LEVEL_SETTINGS = levels/cbuf_1333.tcl
+RELEASE = 4.0
+CELL_NAME = cbuf
+
+# OWN CHECKS
+# The benches and reset seeds at the grade's core period of 0.750 ns.
+LEVEL_CI_CHECKS =
+LEVEL_SIGNOFF_CHECKS = test reset-seeds
