@@ -34,10 +34,13 @@ set strap_width 0.72
 set strap_spacing 0.5
 set group_width [expr {4 * $strap_width + 3 * $strap_spacing}]
 set groups {7.584 19.270 30.993 41.335 55.472 75.236 87.6205 100.005 112.4065 124.808}
-# A derivative on an outline of its own sets its groups in the file that LEVEL_SETTINGS names.
+# A derivative on an outline of its own sets its groups in the file that LEVEL_SETTINGS names; a
+# level on release 2.2's outline keeps these.
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
   source $::env(LEVEL_SETTINGS)
-  set groups $strap_groups
+  if {[info exists strap_groups]} {
+    set groups $strap_groups
+  }
 }
 
 # A macro may move only where these groups still feed every rail. Every piece of row between

@@ -50,6 +50,9 @@ set spare_register_reach 22.0
 set spare_endpoint_reach 9.0
 set spare_endpoint_slack 120
 set spare_spacing 0.5
+# A level may name registers, by pattern, whose endpoints the placement's timing cannot judge;
+# each gets a cluster within the endpoint reach as well.
+set spare_named_endpoints {}
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
   source $::env(LEVEL_SETTINGS)
 }
@@ -78,6 +81,20 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   lappend demands [list $x $y [expr {round($spare_endpoint_reach * $dbu)}]]
   incr endpoints
+}
+set named 0
+foreach inst [$block getInsts] {
+  foreach pattern $spare_named_endpoints {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [inst_center $inst] x y
+      lappend demands [list $x $y [expr {round($spare_endpoint_reach * $dbu)}]]
+      incr named
+      break
+    }
+  }
+}
+if {[llength $spare_named_endpoints] && !$named} {
+  error "spares: no register matches [join $spare_named_endpoints { }]"
 }
 
 set sites [spare_sites 2 [expr {round(1.0 * $dbu)}]]
@@ -129,6 +146,9 @@ foreach place $places {
 close $file
 puts [format "spares: %d clusters for %d registers and %d endpoints under %d ps, %d sites, the first %.1f um from the control registers' center" \
   [llength $places] $register_count $endpoints $spare_endpoint_slack [llength $sites] [expr {$seed_distance / double($dbu)}]]
+if {$named} {
+  puts "spares: $named named registers with a cluster within $spare_endpoint_reach um as well"
+}
 
 detailed_placement
 improve_placement

@@ -5,6 +5,8 @@ LEVEL_TARGETS = levels/cbuf_1333.tcl
 LEVEL_SETTINGS = levels/cbuf_1333.tcl
 RELEASE = 4.0
 CELL_NAME = cbuf
+# The grade drops into release 2.2's place: its abstract must keep release 2.2's outline and pins.
+PIN_COMPAT_REFERENCE = views/2.2/cbuf.lef
 
 # OWN CHECKS
 # The benches and reset seeds at the grade's core period of 0.750 ns.

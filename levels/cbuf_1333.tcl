@@ -22,3 +22,7 @@ set keepout_side ""
 # placement slack, and places a cluster within 8 um of each, as the derivative does.
 set spare_endpoint_slack 170
 set spare_endpoint_reach 8.0
+# At 0.750 ns the release path from core_rst_n into the core reset synchronizer keeps 67 ps after
+# the tree, and core_reset_noc_seen_n 82 ps, but neither shows at placement, whose port budgets
+# count from an ideal clock. The reset synchronizers and that register are therefore named.
+set spare_named_endpoints {u_core_reset.* u_noc_reset.* u_core_reset_noc.* core_reset_noc_seen_n*}
