@@ -10,7 +10,7 @@
 # are listed, not failed.
 #
 # Inputs, from the environment: HANDOFF_CELL, HANDOFF_MODE, HANDOFF_SDC, HANDOFF_LEF, HANDOFF_LIB,
-# HANDOFF_PERIODS (clock names and periods in ps), TECH_LEF and LIB_FILES_SS.
+# HANDOFF_PERIODS (clock names and periods in ps), TECH_LEF, CELL_LEF_FILES and LIB_FILES_SS.
 set cell_name $::env(HANDOFF_CELL)
 set mode $::env(HANDOFF_MODE)
 set sdc $::env(HANDOFF_SDC)
@@ -23,6 +23,9 @@ proc fail {text} {
 
 # VIEWS
 read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEF_FILES) {
+  read_lef $lef
+}
 read_lef $::env(HANDOFF_LEF)
 foreach lib $::env(LIB_FILES_SS) {
   read_liberty $lib

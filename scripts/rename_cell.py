@@ -183,6 +183,10 @@ TEXT_RENAMERS = {"lef": rename_lef, "lib": rename_lib, "v": rename_verilog, "sdc
 
 def rename_text(data, kind, old, new, note):
     head, body, placement = with_note(data, kind, note)
+    if new == old:
+        if not whole_words(body, old):
+            raise Refused(f"{old} does not stand in the input")
+        return [head, body], "name kept" + placement
     taken = whole_words(body, new)
     if taken:
         raise Refused(f"{new} already stands in the input, line {line_of(data, len(data) - len(body) + taken[0])}")
@@ -232,7 +236,7 @@ def rename_gds(data, old, new, note):
     structures, referenced = gds_names(data, records)
     if structures.count(old) != 1:
         raise Refused(f"{structures.count(old)} structures named {old}, expected 1")
-    if new in structures or new in referenced:
+    if new != old and (new in structures or new in referenced):
         raise Refused(f"a structure or reference already names {new}")
 
     # Time stamps are zeroed, not set to a date, so that one layout gives one file.
@@ -242,7 +246,7 @@ def rename_gds(data, old, new, note):
             if length != 28:
                 raise Refused(f"a BGNLIB or BGNSTR record of {length} bytes at byte {offset}")
             replacement = data[offset:offset + 4] + bytes(24)
-        elif gds_string(data, offset, length) == old:
+        elif new != old and gds_string(data, offset, length) == old:
             payload = new.encode() + b"\0" * (len(new) % 2)
             replacement = struct.pack(">HBB", 4 + len(payload), kind, data[offset + 3]) + payload
             references += kind == SNAME
@@ -259,7 +263,9 @@ def main():
     parser = argparse.ArgumentParser(description="Rename the block's cell in one view file, LEF, Liberty, Verilog, "
                                                  "SDC, SPEF or GDS, by kind from its name.")
     parser.add_argument("--from", dest="old", required=True, help="the cell's name in the input")
-    parser.add_argument("--to", dest="new", required=True, help="the cell's name in the output")
+    parser.add_argument("--to", dest="new", help="the cell's name in the output")
+    parser.add_argument("--keep-name", action="store_true", help="write the view under its own name, with the "
+                                                                   "note, compression and zeroed GDS time stamps")
     parser.add_argument("--note", help="comment line that takes the place of a comment on the first line, "
                                        "or goes above the first line when that is no comment")
     parser.add_argument("input")
@@ -267,8 +273,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        if not (NAME.match(args.old) and NAME.match(args.new)) or args.old == args.new:
-            raise Refused("the names must be two different plain identifiers")
+        if args.keep_name:
+            if args.new is not None:
+                raise Refused("--keep-name takes no --to")
+            args.new = args.old
+        if not (NAME.match(args.old) and args.new and NAME.match(args.new)) or (args.old == args.new) != args.keep_name:
+            raise Refused("the names must be two different plain identifiers, or one with --keep-name")
         kind = kind_of(args.input)
         if kind_of(args.output) != kind:
             raise Refused(f"{args.output} is not a {kind} view")
