@@ -17,3 +17,25 @@ vars = { DESIGN_FILE = "design_1333.json" }
 synth = "build/cbuf_1333/synth/cbuf_synth.v"
 def = "build/cbuf_1333/final.def"
 gds = "build/cbuf_1333/final.gds"
+
+# HAND-OFF VIEWS
+# Release 4.0's abstract, timing models, hand-off SDC, netlist and GDS under the cell name cbuf.
+[[rebuilt]]
+committed = "views/4.0/cbuf.lef"
+built = "build/cbuf_1333/handoff/cbuf.lef"
+
+[[rebuilt]]
+committed = "views/4.0/*.lib"
+built = "build/cbuf_1333/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/4.0/*.sdc"
+built = "build/cbuf_1333/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/4.0/cbuf.v.gz"
+built = "build/cbuf_1333/handoff/cbuf.v.gz"
+
+[[rebuilt]]
+committed = "views/4.0/cbuf.gds.gz"
+built = "build/cbuf_1333/handoff/cbuf.gds.gz"
