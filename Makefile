@@ -23,6 +23,8 @@ $(error LEVEL must be one of $(LEVELS))
 endif
 include levels/$(LEVEL).mk
 DESIGN_FILE ?= design.json
+# $(call DESIGN_PERIOD_PS,PORT): the period of the clock on that port in the design file, in ps
+DESIGN_PERIOD_PS = $(shell python3 -c 'import json; print(round(1000 * next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "$(1)")))')
 LEVEL_FILES = $(sort $(LEVEL_TARGETS) $(LEVEL_SETTINGS))
 export LEVEL_TARGETS LEVEL_SETTINGS DESIGN_FILE
 STAMPS = $(BUILD)/stamps

@@ -127,8 +127,7 @@ endif
 # listed, and any other warning fails. The check must fail on release 3.0's functional SDC as
 # released, which opens the design file, and on a copy of the level's own with another core period.
 SDC_ALONE = $(BUILD)/sdc_alone
-SDC_PERIOD = $(shell python3 -c 'import json; print(round(1000 * next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "$(1)")))')
-HANDOFF_PERIODS_func = core_clk $(call SDC_PERIOD,core_clk) noc_clk $(call SDC_PERIOD,noc_clk)
+HANDOFF_PERIODS_func = core_clk $(call DESIGN_PERIOD_PS,core_clk) noc_clk $(call DESIGN_PERIOD_PS,noc_clk)
 HANDOFF_PERIODS_shift = core_clk 10000 noc_clk 10000
 SDC_INSIDE = \[WARNING STA-(0354\] cell '\*/fakeram|0363\] pin 'u_(fill|drain)_fifo\.|0349\] instance 'u_(fill|drain)_fifo\.|047[0-9]\] set_(max_delay|false_path) does nothing)
 SDC_OVERLAP = \[WARNING ODB-0176\] error: undefined layer \(OVERLAP\) referenced
@@ -164,7 +163,7 @@ $(CHECKS_DIR)/handoff_sdc.txt: $(foreach mode,$(MODES),$(SDC_ALONE)/$(mode).txt)
 
 $(SDC_ALONE)/other_period.sdc: $(HANDOFF)/$(CELL_NAME)_func.sdc
 	@mkdir -p $(SDC_ALONE)
-	sed -E 's/^(create_clock -name core_clk -period )[0-9]+/\1$(if $(filter 833,$(call SDC_PERIOD,core_clk)),750,833)/' $< > $@
+	sed -E 's/^(create_clock -name core_clk -period )[0-9]+/\1$(if $(filter 833,$(call DESIGN_PERIOD_PS,core_clk)),750,833)/' $< > $@
 	@! cmp -s $< $@ || { echo "no core_clk period to change in $<"; exit 1; }
 
 $(CHECKS_DIR)/handoff_sdc_faults.txt: $(CHECKS_DIR)/handoff_sdc.txt $(SDC_ALONE)/other_period.sdc $(RELEASED_SDC)

@@ -43,11 +43,13 @@ route: $(BUILD)/final.odb
 
 # SPARE CELLS
 # Each spare cell's delay at SS driving 25 um, the cluster's leakage, and the spare flops'
-# clock power at TT, from the kit's Liberty, for the clusters and flops of the final layout.
+# clock power at TT at the level's periods, from the kit's Liberty, for the clusters and flops of
+# the final layout.
 spare-cells: $(REPORTS)/spare_cells.txt
 
-$(REPORTS)/spare_cells.txt: $(BUILD)/final.odb scripts/spare_cells.py
+$(REPORTS)/spare_cells.txt: $(BUILD)/final.odb scripts/spare_cells.py $(DESIGN_FILE)
 	python3 scripts/spare_cells.py --lib-dir $(LIB) --rc $(KIT_DIR)/setRC.tcl \
+	  --core-period-ns $(call DESIGN_PERIOD_PS,core_clk)e-3 --noc-period-ns $(call DESIGN_PERIOD_PS,noc_clk)e-3 \
 	  --core-flops $$(grep -c '^ *- spare_[0-9]*_SDFHx1_[0-9]_core_clk ' $(BUILD)/final.def) \
 	  --noc-flops $$(grep -c '^ *- spare_[0-9]*_SDFHx1_[0-9]_noc_clk ' $(BUILD)/final.def) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@

@@ -21,7 +21,7 @@ AGREEMENT = 0.02
 LOAD_CELL, LOAD_PIN = "INVx2", "A"
 LOCAL_LAYERS = ("M2", "M3")
 FLOP, FLOP_CLOCK = "SDFHx1", "CLK"
-CLOCKS = [("core_clk", 0.833, "core_flops"), ("noc_clk", 1.25, "noc_flops")]
+CLOCKS = [("core_clk", "core_period_ns", "core_flops"), ("noc_clk", "noc_period_ns", "noc_flops")]
 DELAY_TYPES = {"combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge"}
 SLEW_VARIABLES = {"input_net_transition", "input_transition_time", "related_pin_transition"}
 LOAD_VARIABLES = {"total_output_net_capacitance"}
@@ -446,6 +446,8 @@ def main():
     parser.add_argument("--length-um", type=float, default=25.0)
     parser.add_argument("--core-flops", type=int, default=0)
     parser.add_argument("--noc-flops", type=int, default=0)
+    parser.add_argument("--core-period-ns", type=float, required=True, help="the level's core clock period")
+    parser.add_argument("--noc-period-ns", type=float, required=True, help="the level's NoC clock period")
     parser.add_argument("--flop-ties", default="D=0,SE=0,SI=0",
                         help="levels of the spare flop's data, scan-enable and scan inputs")
     parser.add_argument("--tsv", type=Path)
@@ -598,7 +600,8 @@ def report(args):
     rows += [("clock_TT", FLOP, "clk_pin_cap", f"{clock_pin * 1e15:.5f}", "fF"),
              ("clock_TT", FLOP, "clk_pin_cv2", f"{pin_energy * 1e15:.5f}", "fJ"),
              ("clock_TT", FLOP, "energy_per_cycle", f"{per_cycle * 1e15:.5f}", "fJ")]
-    for clock, period_ns, option in CLOCKS:
+    for clock, period, option in CLOCKS:
+        period_ns = getattr(args, period)
         flops = getattr(args, option)
         power = per_cycle / (period_ns * 1e-9)
         lines.append(f"{clock:<10}{period_ns:>10.3f}{1e3 / period_ns:>9.1f}{power * 1e6:>10.4f}{flops:>7}"
@@ -606,7 +609,7 @@ def report(args):
         rows += [("clock_TT", clock, "power_per_flop", f"{power * 1e6:.5f}", "uW"),
                  ("clock_TT", clock, "flops", flops, ""),
                  ("clock_TT", clock, "power_total", f"{flops * power * 1e6:.5f}", "uW")]
-    all_power = sum(getattr(args, option) * per_cycle / (period_ns * 1e-9) for _, period_ns, option in CLOCKS)
+    all_power = sum(getattr(args, option) * per_cycle / (getattr(args, period) * 1e-9) for _, period, option in CLOCKS)
     lines.append(f"{'all':<10}{'':>36}{all_power * 1e6:>10.4f}")
     rows.append(("clock_TT", "all", "power_total", f"{all_power * 1e6:.5f}", "uW"))
     lines.append("")
