@@ -869,7 +869,8 @@ $(CI_LOGS)/bench_%.done: FORCE
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) -j 1 LEVEL=$* $(CI_BENCH) > $(CI_LOGS)/bench_$*.log 2>&1 \
 	  || { tail -40 $(CI_LOGS)/bench_$*.log; echo "the benches of $* failed"; exit 1; }
-	@grep -h -e '^BENCH' -e '^reset seeds' $(CI_LOGS)/bench_$*.log | sort | uniq -c
+	@echo "$*: $$(grep -c ':BENCH PASS$$' $(CI_LOGS)/bench_$*.log) bench runs end in BENCH PASS"
+	@grep ': [0-9]* of [0-9]* runs pass$$' $(CI_LOGS)/bench_$*.log
 	touch $@
 
 ci-levels:
