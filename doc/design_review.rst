@@ -692,3 +692,58 @@ were serious; each is fixed in the flow, and each has a check or run.
      - Buffer A's stack moves north to the core edge, clear of the
        keep-out.
      - the derivative's first placement, its density map and timing
+   * - 50
+     - The grade's design file reached only the sign-off bench: both SDC
+       files opened ``design.json`` by name, the make file's design file and
+       bench period came from it, and the mode tables stood in the shared
+       file. The 1.333 GHz grade would have been synthesized, placed and
+       timed at 0.833 ns, and sign-off's ``sdc`` check would fail it.
+     - serious
+     - Each level names its design file, ``design.json`` by default, and
+       synthesis, the SDC (through ``DESIGN_FILE``), the stamps, the
+       benches and each level's own mode tables take it from there.
+     - sign-off's ``sdc`` and ``slack`` checks on ``cbuf_1333`` at 0.750 ns,
+       release 2.2's layout sums and release 3.0's views under
+       ``[[rebuilt]]`` (run 21)
+   * - 51
+     - Release 3.0's hand-off SDC opened ``design.json``, which no top has,
+       so a top's timer that reads it alone stops on its first command.
+     - serious
+     - Every hand-off SDC carries its periods as numbers. Release 3.0's pair
+       is reissued as 3.0.1 with the layout and other views unchanged, and
+       release 2.2's built SDC has the same fix.
+     - the hand-off SDC check, which reads each hand-off SDC with the
+       abstract and timing models in an empty folder and fails on release
+       3.0's SDC as released (``make views``, run 21)
+   * - 52
+     - CI simulated one period only, so the reset seeds never met the 3:5
+       clock ratio of 0.750 ns, whose edges meet every 3.75 ns, or CI would
+       overrun 20 minutes with a second configuration.
+     - serious
+     - The benches are keyed to periods: every bench runs at 0.750 and
+       0.833 ns, the two period sets side by side with the level flows in
+       CI. A shared-edge bench shows what the synchronizer models do with
+       edges that meet. Mutants and coverage run once, for the one RTL
+       configuration.
+     - CI time on a clean clone, each period's benches and reset seeds in
+       ``make signoff``, the shared-edge bench and its late-sampling copy
+       (runs 21 and 22)
+   * - 53
+     - The compressor's and decompressor's families were forecast to miss
+       at 0.750 ns by 11 to 18 ps, and the plan had no step for them; the
+       writeback path has no spare cycle.
+     - serious
+     - An order of fixes: Vt mix and sizing, memories beside their
+       consumers, then a restructured compressor within its five cycles,
+       and one more launch-to-mask stage last. Synthesized and placed at
+       0.750 ns, no family missed, so no RTL change was made.
+     - the families at 0.750 ns after placement and after the tree, and the
+       locked latency bench at 0.750 ns (run 21)
+   * - 54
+     - The spares' 100 ps rule is absolute, so at 0.750 ns it takes in more
+       endpoints; release 2.2's plan left one 13.8 um from a cluster, and
+       the reset synchronizers' release paths are near only after the tree.
+     - minor
+     - The grade plans from its own timing after the tree: endpoints under
+       170 ps at placement within 8 um, and the reset synchronizers named.
+     - the final report's spare reach and the floorplan check (run 21)

@@ -27,6 +27,17 @@ Releases
      - commit
      - ``core_clk``
      - views
+   * - 4.0, 1.333 GHz grade ``cbuf``
+     - named in the README
+     - 0.750 ns (1.333 GHz)
+     - ``views/4.0``: abstract, six timing models, hand-off SDC, netlist and
+       GDS; all views under ``build/cbuf_1333/views`` after ``make backend
+       LEVEL=cbuf_1333`` on its commit
+   * - 3.0.1, the derivative's hand-off SDC reissued
+     - named in the README
+     - 0.833 ns (1.2 GHz)
+     - ``views/3.0.1``: the hand-off SDC pair; every other view is release
+       3.0's
    * - 3.0, compact derivative ``cbuf_compact``
      - named in the README
      - 0.833 ns (1.2 GHz)
@@ -230,6 +241,83 @@ What changes:
 A top that places the derivative needs its own abstract and models: the
 pins, straps and keep-out stand elsewhere, and the clock insertion and arcs
 differ. Power and drop are in the README's release 3.0 section.
+
+Release 3.0.1 reissues the derivative's hand-off SDC pair
+(``views/3.0.1/cbuf_compact_func.sdc`` and ``_shift.sdc``). Release 3.0's pair
+opened ``design.json`` to read the clock periods, so a top's timer that
+read it alone stopped on its first command. The reissued pair carries the
+periods as numbers (833 and 1250 ps in ``func``, 10,000 ps in ``shift``) and
+opens no file; every other line, and every other view of release 3.0, is
+unchanged. A top that read release 3.0's SDC in the project's own folder
+got the same constraints.
+
+Speed grade 1333 (release 4.0)
+------------------------------
+
+Release 4.0 is the block at 1.333 GHz, for an SoC whose channel runs at
+LPDDR5X-10667. It carries the cell name ``cbuf`` and replaces release 2.2
+in all four clusters: the outline, pins and straps are release 2.2's, so it
+drops into release 2.2's place and power connection. Its figures below come
+from run 21 (sign-off, final report and hand-off views).
+
+What stays:
+
+* The outline (139.70 x 205.20 um), every pin's edge, order, layer and
+  position, the M9 supply pins and the keep-out: ``make views`` finds the
+  abstract equal to ``views/2.2/cbuf.lef`` in size, 704 pins and 769 shapes.
+* The latencies in cycles (index read to operand 5, writeback to line store
+  5), the credit loop, the reset rules, the RTL and the scan chains' lengths
+  and polarities (627 and 628 flops on ``noc_clk``, 563 and 564 on
+  ``core_clk``).
+* The NoC clock at 1.25 ns, scan shift at 10 ns, the uncertainties and the
+  outside port budgets (330 ps on the PE ports, 600 ps on the NoC ports).
+
+What changes:
+
+.. list-table:: Release 4.0 against release 2.2 (run 21; release 2.2: run 17)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 2.2
+     - release 4.0
+   * - ``core_clk`` period; crossing and reset bounds
+     - 0.833 ns
+     - 0.750 ns
+   * - PE ports: the block's share of the cycle
+     - 475 ps
+     - 392 ps
+   * - hand-off SDC, PE inputs and outputs against the clock port, ``-max``
+     - 551.6 ps; 133.7 ps (122.7 ps for ``pe_wb_ready``)
+     - 551.2 ps; 133.3 ps
+   * - hand-off SDC, NoC inputs and outputs against the clock port, ``-max``
+     - 778.3 ps; 439.3 ps
+     - 744.1 ps; 471.9 ps
+   * - ``core_clk`` insertion and skew at SS (final report)
+     - 203.8 ps, 26.8 ps
+     - 204.1 ps, 24.6 ps
+   * - ``noc_clk`` insertion and skew at SS (final report)
+     - 164.0 ps, 22.8 ps
+     - 131.8 ps, 22.2 ps
+   * - timing models
+     - ``views/2.2``
+     - ``views/4.0``, with the grade's arcs at 0.750 ns
+   * - power in the sustained run at TT (estimate)
+     - 91.94 mW, 287.0 to 412.0 ns
+     - 98.82 mW, 288.0 to 396.0 ns
+   * - static drop, VDD and VSS (estimate)
+     - 0.91%, 0.70%
+     - 1.49%, 0.94%
+   * - spare clusters
+     - 51 (714 cells)
+     - 83 (1,162 cells, 134 flops on ``core_clk`` and 32 on ``noc_clk``)
+
+The outside budgets are absolute, so the port delays against the clock port
+barely move: what changes is the period they stand against, which leaves
+the top 83 ps less on each PE path to and from the block. A top that times
+release 4.0 needs its models and hand-off SDC, not release 2.2's, and a
+supply grid sized for its current: the block draws about 7% more in the
+sustained run.
 
 Outline and pins
 ----------------
@@ -828,7 +916,9 @@ commits (releases section).
      - ``cbuf_func.sdc``, ``cbuf_shift.sdc``
      - ``views``
      - The block's constraints in plain SDC, which a top's timer reads alone:
-       they source no file. Each port budget is a number in ps against the
+       they open and source no file, and carry the periods as numbers (since
+       releases 3.0.1 and 4.0; ``make views`` reads each one alone with the
+       abstract and timing models). Each port budget is a number in ps against the
        clock port, with the latency of the register nearest the mean clock
        arrival on the routed tree and the tree's common-path credit folded
        in. Every ``-max`` holds at SS, and every ``-min`` at the corner that

@@ -392,7 +392,7 @@ Clocks and modes
      - domain
    * - ``core_clk``
      - ``core_clk``
-     - 0.833 ns (1.2 GHz)
+     - 0.833 ns (1.2 GHz); 0.750 ns (1.333 GHz) in ``cbuf_1333``
      - 10 ns
      - stream, tables, buffers, command unit, core sides of the FIFOs
    * - ``noc_clk``
@@ -401,10 +401,12 @@ Clocks and modes
      - 10 ns
      - NoC sides of the fill and drain FIFOs
 
-The core period is that of the 1.2 GHz speed grade (release 2.0), and the
-design file gives it to the SDC, the sign-off configuration and the
-benches. The 1.067 GHz grade (0.937 ns) is release 1.1, with the same RTL
-function, pins and outline.
+The core period is that of the 1.2 GHz speed grade (release 2.0) in the
+levels ``cbuf_1200`` and ``cbuf_1200_compact``, and 0.750 ns in the 1.333
+GHz grade ``cbuf_1333`` (release 4.0). Each level's design file gives it to
+synthesis, the SDC, the flow, the sign-off configuration and the benches
+(Speed grade 1333, below). The 1.067 GHz grade (0.937 ns) is release 1.1,
+with the same RTL function, pins and outline.
 
 The two clocks are asynchronous. In ``func`` both run at speed with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 10 ns with
@@ -482,7 +484,7 @@ by an old core acknowledge.
 
 The six edges follow from the clocks. The core side reads the constants by
 its fourth edge after the start, and the core clock rises at least once in
-every NoC cycle in both modes (0.833 against 1.25 ns, 10 against 10 ns), so
+every NoC cycle in both modes (0.833 or 0.750 against 1.25 ns, 10 against 10 ns), so
 that edge falls within four NoC cycles. The NoC edge after it samples only
 what the core side sent in answer to the constants, and that sample is read
 at most three edges later, that is by the seventh NoC edge after the start.
@@ -716,7 +718,7 @@ I/O budgets
    * - PE ports, ``core_clk``
      - 330 ps
      - 28 ps
-     - 475 ps
+     - 475 ps; 392 ps at 0.750 ns
    * - NoC ports, ``noc_clk``
      - 600 ps
      - 38 ps
@@ -748,7 +750,9 @@ run 10 lists the closest path families. The seventh, commit 7d085ed for
 release 2.1, gates each memory's clock with its select and gives the
 decompressor's line read a stage of its own, because release 2.0 spent a
 quarter of its memory clock power on unselected memories in the sustained
-run (runs 13 and 14).
+run (runs 13 and 14). The 1.333 GHz grade called for no RTL change either:
+at 0.750 ns no endpoint failed after placement, after the clock tree or at
+sign-off (run 21).
 
 Size
 ----
@@ -1182,6 +1186,185 @@ their own, which the first of these three lies in. The grid script checks
 the rules on every build.
 
 The spare clusters keep release 2.2's rules. In the derivative the tree costs
-some compressor, decompressor and FIFO endpoints more than 20 ps, and later
-stages move some cells a few um, so the plan takes endpoints up to 140 ps of
-placement slack instead of 120 ps, within 8 um instead of 9 um.
+some compressor, decompressor and FIFO endpoints up to about 70 ps (the fill
+FIFO's ``wr_ready`` from 131 to 64 ps), and later stages move some cells a
+few um, so the plan takes endpoints up to 170 ps of placement slack instead
+of 120 ps, within 8 um instead of 9 um (``levels/cbuf_1200_compact.tcl``).
+
+Speed grade 1333 (release 4.0)
+------------------------------
+
+Release 4.0 is the 1.333 GHz grade, the level ``cbuf_1333``: the core clock
+at 0.750 ns, the CK of an LPDDR5X-10667 channel, one step above the 9600
+channel of releases 2.0 to 2.2. It keeps the cell name ``cbuf``, release
+2.2's RTL, die, keep-out, pin edges, order and positions and M9 strap
+groups, so that it drops into release 2.2's place and power connection and
+replaces release 2.2 in every cluster of an SoC whose channel runs at 10667.
+Its targets stand in ``levels/cbuf_1333.tcl`` and its configuration in
+``signoff/cbuf_1333.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - target
+     - ``cbuf_1200`` (2.2)
+     - ``cbuf_1333`` (4.0)
+     - reason
+   * - ``core_clk`` in ``func``; crossing and reset bounds
+     - 0.833 ns
+     - 0.750 ns
+     - the channel's CK; the bounds are one core period
+   * - ``noc_clk``; both clocks in ``shift``
+     - 1.25 ns; 10 ns
+     - the same
+     - the NoC and the tester do not change
+   * - setup uncertainty; hold
+     - 28 ps core, 38 ps NoC; 8 ps
+     - the same
+     - absolute, they do not scale
+   * - PE port delays outside; left inside
+     - 330 ps; 475 ps
+     - 330 ps; 392 ps
+     - 330 ps is the PE array's own time: 750 - 330 - 28 = 392 ps
+   * - NoC port delays outside; left inside
+     - 600 ps; 612 ps
+     - the same
+     - timed on ``noc_clk``
+   * - index read to operand; writeback to line store
+     - 6 and 5 cycles at most
+     - the same
+     - limits in cycles
+   * - power in the sustained run, TT
+     - 95.0 mW at most, 287.0 to 412.0 ns
+     - 102.3 mW at most, 288.0 to 396.0 ns
+     - the part above the macros' fixed 26.8 mW and the leakage (2.42 mW,
+       run 13) scaled by 0.833/0.750: 29.22 + 65.78 x 1.1107
+   * - die, keep-out, pins, M9 straps
+     - 139.70 x 205.20 um, 41.04 um square, release 1.1's pins
+     - the same
+     - the grade drops into release 2.2's place; ``make views`` compares
+       its abstract with ``views/2.2/cbuf.lef``
+   * - spare plan at placement
+     - endpoints under 120 ps, within 9 um
+     - under 170 ps, within 8 um, and the reset synchronizers
+     - set from the grade's own timing after the tree (below)
+
+The sustained run of the workload, in which both PE ports run at full rate,
+spans core cycles 380 to 530, 284.65 to 397.15 ns at 0.750 ns. The power
+window, 288.0 to 396.0 ns, is 144 cycles inside it, and stays inside if a
+stage ahead of the operand port delays the first operand by up to four
+cycles. No stage may go after the credit return, since it would lengthen
+the eight-credit loop and cost full rate.
+
+The design file
+~~~~~~~~~~~~~~~
+
+Each level's make file names its design file: ``design.json`` for
+``cbuf_1200`` and ``cbuf_1200_compact``, ``design_1333.json`` for the grade,
+which differs only in ``core_clk``'s period and target. Make passes it on
+as ``DESIGN_FILE``. Both SDC files read the periods from that file (with
+``design.json`` when the variable is unset), so synthesis, every layout
+stage and the reports time the level at its own period. Each stage's stamp
+hashes the file, the benches take their core period from it, and each
+level's sign-off configuration has mode tables of its own that pass the
+file to the SDC. Releases 2.2 and 3.0 come out of main byte for byte
+through this path (run 21).
+
+Where 0.750 ns fails
+~~~~~~~~~~~~~~~~~~~~
+
+The plan forecast misses by taking release 2.2's slack less 83 ps: about
+-15 ps on the delta table through the requantize-and-add, -18 ps on the
+compressor's ``entry_constant`` to ``pack_quad_size`` and
+``pack_value_size`` to ``merge_payload``, and -11 ps on the prefix memory to
+``offset_octet``. Synthesized and placed at 0.750 ns, release 2.2's RTL
+missed nowhere (run 21). Synthesis maps for the shorter period (28,136
+cells against 27,730), and the placement's repair met the 16 endpoints that
+missed once the nets were buffered (-48.4 ps at worst) by sizing and
+buffering, with no Vt swap. After the tree these families keep +28.4,
++42.4, +44.3 and +41.5 ps at SS, and the whole block +29.7 ps at sign-off,
+with 4.1% SLVT cells. The index bank to table address path, which has no
+RTL remedy, keeps +215 ps between the two memories, and the PE port
+families at least +42.8 ps of their 392 ps.
+
+So the grade needed no fix beyond the flow's sizing, and no RTL change.
+The latencies stay at 5 of 6 and 5 of 5 cycles, F stays at 7 and the
+smallest full-rate issue depth at 7; the index path's spare cycle is
+unused, the offset recurrence still closes in one cycle, and nothing
+stands after the credit return. Had a family missed, the order was: the Vt
+mix and sizing within the 32% SLVT cap and the memories moved beside their
+consumers; then a second requantize-and-add stage with the index read one
+cycle earlier, or a compressor restructured within its five cycles; and,
+last, one more launch-to-mask stage, which takes F to 8 and the smallest
+full-rate depth to 8. Any such RTL change would be selected by the grade's
+design file, so that the 1.2 GHz levels keep their netlists.
+
+Benches at both periods
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The benches are keyed to core periods, not to levels. Every bench runs at
+0.750 ns and at 0.833 ns: the sign-off bench (through each level's design
+file), the latency bench, the depth benches and the credit grid, the
+jittered synchronizers on every case with three seeds, the reset cases with
+seeds 1 to 40 (246 runs), and the shared-edge bench below. Each period's
+runs go to ``build/bench/PERIOD``, through one level of that period; the
+bench builds do not depend on the period and are shared. The RTL is one
+configuration at both periods, so mutants and coverage run once.
+
+Both clocks start low at time 0 in every bench, and ``noc_clk`` toggles
+every 0.625 ns. At 0.750 ns their rising edges meet at 1.875 ns and every
+3.75 ns after, three NoC cycles to five core cycles. A synchronizer model
+(the plain two-flop one and the jittered one alike) samples its input on
+its clock's rising edge, and the other domain's registers write with
+nonblocking assignments, which take effect only after every process of
+that time step has run, whichever clock the simulator evaluates first. A
+change launched on a shared edge therefore reaches the other side as a
+change launched just after that edge: the plain model shows it on the
+second receiving edge after the launch, the jittered one on the second or
+the third. That matches the hardware, where a change launched by a clock
+edge reaches the first stage only a clock-to-output later. The shared-edge
+bench (``tb/cbuf_shared_edge_tb.sv``) checks this rule on every change in
+both directions, in the two-state and the four-state simulator: at 0.750 ns
+250 of 917 launches fall on shared edges, with no fault. It fails on a copy
+of the plain synchronizer whose first stage samples half a ps after the
+edge, on every shared-edge launch and on no other.
+
+At 0.833 ns the benches' time step of 1 ps rounds the half period, 0.4165
+ns, to 417 ps, so the core clock runs at 0.834 ns in simulation and its
+rising edges meet the NoC clock's every 521.25 ns (3 of 875 launches in the
+shared-edge bench). The sign-off bench's figures at 1.2 GHz count cycles and
+are unchanged by it; its power window in ns lies 0.1% later in the run than
+at an exact 0.833 ns. At 0.750 ns the half period, 375 ps, is exact.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 2.2's rules: every register within 25 um of a
+cluster, and every endpoint under 100 ps of setup at SS within about 10 um.
+The 100 ps rule is absolute, since a fix through a spare costs the same
+detour at any period, so at 0.750 ns it takes in more endpoints. With
+release 2.2's plan (endpoints under 120 ps at placement, within 9 um) the
+first build left one 13.8 um from a cluster. The grade's cover is therefore
+set from its own timing after the tree: every register endpoint under
+100 ps there had under 163 ps at placement, so the plan takes endpoints up
+to 170 ps, within 8 um. The release paths into the reset synchronizers kept
+67 to 82 ps after the tree in that build but are not near at placement,
+whose port budgets count from an ideal clock, so the plan names those
+registers too (run 21).
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+Every hand-off SDC carries its periods as numbers: the view writer drops
+the procedure that reads the design file and writes each period as the
+number it gave, and stops if the view would still open, read or source a
+file. The first line of each names its cell, release and generator. An own
+check reads each hand-off SDC with the block's abstract, timing model and
+the kit's cell libraries in an empty folder and a bare environment, as a
+top's timer would: the read must pass, give the level's periods and time
+every signal port. It fails on release 3.0's functional SDC as released,
+which opens ``design.json``, and on a copy with another core period.
+Release 3.0's SDC pair is reissued as release 3.0.1 (``views/3.0.1``), with
+release 3.0's layout and other views unchanged, and release 2.2's built SDC
+has the same fix.

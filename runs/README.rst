@@ -203,13 +203,25 @@ reach the stage that gives the figure.
      - 1 edge at the last global route
      - 0
      - as runs 19 and 17, rebuilt byte for byte
+   * - 21
+     - 9ce15bb
+     - 1.333 GHz grade at 0.750 ns; families, three builds for the spare
+       cover, whole sign-off and ``--record``
+     - 0 (worst +29.7)
+     - 0
+     - +14.1 (FF)
+     - 3 edges in the last pass of the last global route
+     - 0
+     - 34,866 cells (1,162 spares), 57.9%; 98.82 mW; die 28,666 um2
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
-to 09 are at 0.937 ns, runs 10 and on at 0.833 ns (the 1.2 GHz grade).
-``signoff.csv`` holds the main figures of run 06 under ``cbuf``, those of
-run 08 under ``cbuf_eco1``, those of run 17 under ``cbuf_1200`` and those of
-run 19 under ``cbuf_1200_compact``, written
+to 09 are at 0.937 ns, runs 10 to 20 at 0.833 ns (the 1.2 GHz grade), and
+run 21 at 0.750 ns (the 1.333 GHz grade) with releases 2.2 and 3.0 rebuilt
+at 0.833 ns. ``signoff.csv`` holds the main figures of run 06 under
+``cbuf``, those of run 08 under ``cbuf_eco1``, those of run 17 under
+``cbuf_1200``, those of run 19 under ``cbuf_1200_compact`` and those of run
+21 under ``cbuf_1333``, written
 by the sign-off command's ``--record`` option, for its record check. Run 08 routed eight nets again
 by an incremental global route, which printed no overflow figure, and a
 detailed route with 0 violations.
@@ -256,3 +268,7 @@ Records:
   and compared, the spare plan of the derivative and its closure.
 * ``20_release_3_0.rst``: release 3.0 from a clean checkout, both levels
   signed off, release 2.2's layout rebuilt byte for byte.
+* ``21_grade_1333.rst``: the level ``cbuf_1333`` and each level's design
+  file, release 2.2's RTL at 0.750 ns with its path families against the
+  plan's forecast, the grade's spare cover from its own timing after the
+  tree, its closure and views, and releases 2.2 and 3.0 rebuilt from main.
