@@ -356,6 +356,18 @@ The view SDC check (every port's slack with the hand-off SDC against the
 block's own), the timing model check (186 group checks within tolerance)
 and the abstract check passed, each failing on its bad copies.
 
+CI
+--
+
+On a clean clone of c3a744c with an empty HOME, ``.ci/run`` passed in 961 s
+(16.0 minutes): ``make ci`` and ``make signoff-ci`` for the three levels,
+with both period sets (73 bench runs and the 246 reset runs each) side by
+side with the level flows. Run 20 took 12.8 minutes for two levels and one
+period. A first clone, of 9ce15bb, failed after 397 s: the period sets'
+summary looked for lines that start with ``BENCH``, which make's output
+prefixes with the log's name, so it found none, although every run had
+passed (fixed in 0a0b0d2).
+
 Older releases beside the new lock
 ----------------------------------
 
