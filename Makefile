@@ -813,11 +813,11 @@ $(CHECKS_DIR)/docs_faults.txt: README.rst scripts/check_docs.py tests/cases/bad_
 	mv $@.new $@
 
 # RELEASED LAYOUTS
-# Releases 2.2 and 3.0 are the bases of later metal-only fixes, so main must rebuild their layouts
-# byte for byte. The sums of each one's placed DEF, final DEF and final netlist are committed with
-# their generator under its views, at the thread count of the release run. CI checks the placed
-# DEF and make signoff the final files. The check must fail on a build of release 2.2 whose
-# settings file moves one M9 strap group by one track.
+# Releases 2.2, 3.0 and 4.0 are the bases of later metal-only fixes, so main must rebuild their
+# layouts byte for byte. The sums of each one's placed DEF, final DEF and final netlist are
+# committed with their generator under its views, at the thread count of the release run. CI
+# checks the placed DEF and make signoff the final files. The check must fail on a build of
+# release 2.2 whose settings file moves one M9 strap group by one track.
 LAYOUT_SUMS = views/$(RELEASE)/layout.sha256
 LAYOUT_SUMS_CHECK = python3 scripts/layout_sums.py --build $(BUILD) --sums $(LAYOUT_SUMS) --threads $(THREADS)
 LAYOUT_FAULT_BUILD = build/layout_sums_fault

@@ -9,6 +9,7 @@ CELL_NAME = cbuf
 PIN_COMPAT_REFERENCE = views/2.2/cbuf.lef
 
 # OWN CHECKS
-# The benches and reset seeds at the grade's core period of 0.750 ns.
-LEVEL_CI_CHECKS =
-LEVEL_SIGNOFF_CHECKS = test reset-seeds
+# The benches and reset seeds at the grade's core period of 0.750 ns. The layout must equal
+# release 4.0's.
+LEVEL_CI_CHECKS = layout-sums-placed
+LEVEL_SIGNOFF_CHECKS = test reset-seeds layout-sums-final
