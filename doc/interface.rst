@@ -27,7 +27,8 @@ a FIFO entry before any logic uses it, with one exception,
      - in
      - 1
      -
-     - core clock, 0.833 ns (1.2 GHz; 0.937 ns in releases 1.0 and 1.1)
+     - core clock, 0.833 ns (1.2 GHz; 0.750 ns, 1.333 GHz, in release 4.0;
+       0.937 ns in releases 1.0 and 1.1)
    * - ``noc_clk``
      - in
      - 1

@@ -213,6 +213,16 @@ reach the stage that gives the figure.
      - 3 edges in the last pass of the last global route
      - 0
      - 34,866 cells (1,162 spares), 57.9%; 98.82 mW; die 28,666 um2
+   * - 22
+     - 1a6ffae
+     - release 4.0 (and 3.0.1), clean ``make signoff`` of the three levels
+       and ``--release`` of each
+     - 0 (worst +29.7; +43.5 and +55.1 for the 1.2 GHz levels)
+     - 0
+     - +13.9 (FF; +14.1 for ``cbuf_1333``)
+     - as runs 21, 19 and 17
+     - 0
+     - as runs 21, 19 and 17, rebuilt byte for byte
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
@@ -272,3 +282,6 @@ Records:
   file, release 2.2's RTL at 0.750 ns with its path families against the
   plan's forecast, the grade's spare cover from its own timing after the
   tree, its closure and views, and releases 2.2 and 3.0 rebuilt from main.
+* ``22_release_4_0.rst``: release 4.0 from a clean checkout, the three
+  levels signed off, releases 2.2 and 3.0 and the grade rebuilt byte for
+  byte.
