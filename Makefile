@@ -80,7 +80,13 @@ $(KIT_DONE): build/kit/asap7.sha
 	touch $@
 
 # SYNTHESIS
-RTL_FILES ?= rtl/cbuf_pkg.sv $(filter-out rtl/cbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The design file picks the grade's options, a package under rtl/grade that follows cbuf_pkg.
+GRADE_FILE := $(shell python3 -c 'import json; print(*[name for name in json.load(open("$(DESIGN_FILE)"))["files"] if name.startswith("rtl/grade/")])')
+ifneq ($(words $(GRADE_FILE)),1)
+$(error $(DESIGN_FILE) must name one file under rtl/grade)
+endif
+GRADE = $(patsubst cbuf_grade_%.sv,%,$(notdir $(GRADE_FILE)))
+RTL_FILES ?= rtl/cbuf_pkg.sv $(GRADE_FILE) $(filter-out rtl/cbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/cbuf_func.sdc
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 SLVT_LIMIT = 32
@@ -208,14 +214,15 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 # its macro's clock must rise once if the wrapper's ce or scan_en is high and not at all if
 # neither is, and a run fails without a line of 0 faults for each of the 18 macros.
 #
-# The benches are keyed to core periods, not to levels: each level runs them at the core period
-# of its design file, into build/bench/PERIOD, so that levels of one period share their runs. The
-# bench builds do not depend on the period and are shared by all in build/verif; bench-builds
-# makes them all, ahead of period sets that run side by side.
+# The benches are keyed to the grade's RTL and the core period, not to levels: each level runs
+# them at the core period of its design file, into build/bench/GRADE/PERIOD, so that levels of one
+# grade and period share their runs. The bench builds do not depend on the period and are shared
+# by the levels of a grade in build/verif/GRADE; bench-builds makes them, ahead of period sets that
+# run side by side.
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print("%.3f" % next(clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "core_clk"))')
-BENCH_DIR = build/bench/$(BENCH_PERIOD_NS)
+BENCH_DIR = build/bench/$(GRADE)/$(BENCH_PERIOD_NS)
 TEST_DIR = $(BENCH_DIR)/test
-VERIF_DIR = build/verif
+VERIF_DIR = build/verif/$(GRADE)
 BENCH_STAMPS = $(VERIF_DIR)/stamps
 LAYOUT_TEST_DIR = $(REPORTS)/test
 LAYOUT_VERIF_DIR = $(BUILD)/verif
@@ -848,8 +855,8 @@ $(CHECKS_DIR)/layout_sums_fault.txt: $(BUILD)/placed.odb $(LAYOUT_FAULT_SETTINGS
 
 # CI
 # The checks of the documents and the memory map run once. The benches run once for each core
-# period of the levels, through one level of that period, after the bench builds that all periods
-# share. The period sets run side by side with the levels, each of which runs its flow to placement
+# period of the levels, through one level of that period, after the bench builds of each grade.
+# The period sets run side by side with the levels, each of which runs its flow to placement
 # and its own checks in its own build folder, one level after another. Each period set writes
 # its own log, whose end is shown.
 CI_SHARED = check-memory-map check-docs
@@ -860,7 +867,8 @@ CI_LOGS = build/ci
 
 .PHONY: ci-level ci-levels ci-periods signoff-early signoff-bench
 
-ci: $(CI_SHARED) bench-builds
+ci: $(CI_SHARED)
+	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level bench-builds || exit 1; done
 	$(MAKE) -j 3 ci-periods ci-levels
 
 ci-periods: $(addprefix $(CI_LOGS)/bench_,$(addsuffix .done,$(PERIOD_LEVELS)))

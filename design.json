@@ -2,6 +2,7 @@
   "top": "cbuf",
   "files": [
     "rtl/cbuf_pkg.sv",
+    "rtl/grade/cbuf_grade_1200.sv",
     "rtl/cbuf_clock_gate.sv",
     "rtl/cbuf_sram_256x64.sv",
     "rtl/cbuf_sram_256x32.sv",

@@ -326,22 +326,56 @@ module cbuf_compress (
     .gated_clk (even_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefix_we <= 2'b00;
-    end else begin
-      prefix_we <= {pack_store & output_buf, pack_store & ~output_buf};
-    end
-  end
+  // With the prefix cut a row is written once its odd window is stored. An output that closes
+  // with an odd number of stored windows flushes the even word three cycles after its last
+  // acceptance, once the last window has been counted and before closed rises.
+  generate
+    if (cbuf_grade::PREFIX_PAIR) begin : g_pair
+      logic prefix_flush;
+      logic prefix_write;
+      logic prefix_clk;
 
-  always_ff @(posedge merge_clk) begin
-    prefix_addr <= stored_windows[8:1];
-    if (stored_windows[0]) begin
-      prefix_wdata <= {pack_pattern, even_pattern};
-    end else begin
-      prefix_wdata <= {32'd0, pack_pattern};
+      assign prefix_flush = close_count == 3'd3 && stored_windows[0];
+      assign prefix_write = (pack_store & stored_windows[0]) | prefix_flush;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          prefix_we <= 2'b00;
+        end else begin
+          prefix_we <= {prefix_write & output_buf, prefix_write & ~output_buf};
+        end
+      end
+
+      cbuf_clock_gate u_gate_prefix (
+        .clk       (clk),
+        .enable    (prefix_write),
+        .scan_en   (scan_en),
+        .gated_clk (prefix_clk)
+      );
+
+      always_ff @(posedge prefix_clk) begin
+        prefix_addr <= stored_windows[8:1];
+        prefix_wdata <= {prefix_flush ? 32'd0 : pack_pattern, even_pattern};
+      end
+    end else begin : g_row
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          prefix_we <= 2'b00;
+        end else begin
+          prefix_we <= {pack_store & output_buf, pack_store & ~output_buf};
+        end
+      end
+
+      always_ff @(posedge merge_clk) begin
+        prefix_addr <= stored_windows[8:1];
+        if (stored_windows[0]) begin
+          prefix_wdata <= {pack_pattern, even_pattern};
+        end else begin
+          prefix_wdata <= {32'd0, pack_pattern};
+        end
+      end
     end
-  end
+  endgenerate
 
   always_ff @(posedge even_clk) begin
     even_pattern <= pack_pattern;

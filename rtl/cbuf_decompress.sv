@@ -81,8 +81,6 @@ module cbuf_decompress (
   logic [3:0] size_select;                 // prefix word: buffer A low, A high, B low, B high
   logic [2:0] size_nibble;                 // entries 0 to 2 that take one nibble
 
-  assign prefix_ce[0] = launch & ~launch_buf;
-  assign prefix_ce[1] = launch & launch_buf;
   assign prefix_addr = launch_window[8:1];
 
   always_ff @(posedge clk) begin
@@ -113,10 +111,39 @@ module cbuf_decompress (
   logic [3:0][3:0]  size_quad;
   logic [1:0][4:0]  size_octet;
 
-  assign size_pattern = ({32{size_select[0]}} & prefix_rdata0[31:0])
-                      | ({32{size_select[1]}} & prefix_rdata0[63:32])
-                      | ({32{size_select[2]}} & prefix_rdata1[31:0])
-                      | ({32{size_select[3]}} & prefix_rdata1[63:32]);
+  // An even window reads its row and keeps the odd window's word, which the next launch takes,
+  // because the odd window of a row always follows its even one in the same pass.
+  generate
+    if (cbuf_grade::PREFIX_PAIR) begin : g_pair
+      logic        held_clk;
+      logic [31:0] held_word;
+
+      assign prefix_ce[0] = launch & ~launch_buf & ~launch_window[0];
+      assign prefix_ce[1] = launch & launch_buf & ~launch_window[0];
+
+      cbuf_clock_gate u_gate_held (
+        .clk       (clk),
+        .enable    (size_valid & (size_select[0] | size_select[2])),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+      );
+
+      always_ff @(posedge held_clk) begin
+        held_word <= size_select[2] ? prefix_rdata1[63:32] : prefix_rdata0[63:32];
+      end
+
+      assign size_pattern = ({32{size_select[0]}} & prefix_rdata0[31:0])
+                          | ({32{size_select[2]}} & prefix_rdata1[31:0])
+                          | ({32{size_select[1] | size_select[3]}} & held_word);
+    end else begin : g_row
+      assign prefix_ce[0] = launch & ~launch_buf;
+      assign prefix_ce[1] = launch & launch_buf;
+      assign size_pattern = ({32{size_select[0]}} & prefix_rdata0[31:0])
+                          | ({32{size_select[1]}} & prefix_rdata0[63:32])
+                          | ({32{size_select[2]}} & prefix_rdata1[31:0])
+                          | ({32{size_select[3]}} & prefix_rdata1[63:32]);
+    end
+  endgenerate
   assign size_value = value_sizes(size_pattern, size_nibble);
 
   always_comb begin
