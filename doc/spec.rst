@@ -659,6 +659,56 @@ write carries both. Each macro then takes at most one write a cycle at one
 writeback a cycle. The writeback-to-line-store latency is five cycles, at
 the limit.
 
+Prefix cut
+----------
+
+From release 4.1 the 1.333 GHz grade reads and writes each prefix row once
+for its two windows, which halves both prefix memories' selects in a
+stream. The grade's design file selects the cut through the package
+``cbuf_grade`` (``PREFIX_PAIR``, in ``rtl/grade``). The 1.2 GHz levels name
+the package without it, and their RTL elaborates to the netlists of
+releases 2.2 and 3.0. The row format, the ports and the latencies do not
+change, and no stage is added.
+
+The decompressor reads the row at the launch of an even window and selects
+no prefix memory at the launch of an odd one. In the size stage of the even
+window, bits 63:32 of the row go into the held word (32 bits, behind a clock
+gate of its own), and the size stage of the odd window takes the held word
+in place of the memory's data. The size stage thus selects one of three
+words instead of four, and the offset recurrence is untouched. Every pass
+starts at window 0 and launches its windows in order, and markers do not
+launch, so window ``2r+1`` is always launched right after window ``2r`` of
+the same pass. The held word therefore never passes from one pass or run to
+the next, and no launch starts on an odd window. A pass that ends on an even
+window (``W`` odd) reads the row of its last window and leaves the upper
+word unused, and the next pass reads row 0 again. The held word has no
+reset, because after a reset of either domain the next launch is window 0
+of a new run.
+
+The compressor writes row ``k/2`` when stored window ``k`` is odd, with the
+even word that it already keeps in bits 31:0. When an output closes with an
+odd number of stored windows, the held even word is flushed to the last row
+with bits 63:32 zero, three cycles after the last writeback is accepted.
+The last window has been counted by then, and the write lands two cycles
+before ``closed`` rises. The count is of stored windows, not of the
+output's windows, so the windows kept before an overflow count. An output
+opened for 258 windows that stores 257 (window 0 without payload, window
+257 dropped by the overflow) flushes row 128 with window 256's word.
+
+Nothing in the block can see a row while its write is held:
+
+* A command on the open output's buffer (READ_PREFIX, READ_LINES, a write
+  or a run) is rejected while the output is open, and the output closes
+  only after the flush, so a read accepted after it returns the row.
+* A drain response is made only from reads accepted that way.
+* A NoC reset keeps outputs, so the flush happens as usual.
+* A core reset ends the output, and a held word is lost with it. The row
+  of a stored even window whose odd partner was not stored keeps its
+  earlier contents, where the 1.2 GHz levels had written the even word
+  with zeros above it. The memories keep their contents across a core
+  reset but nothing refers to them, and a host loads the buffers again
+  (interface, Resets), so this is not visible in defined use.
+
 Launch rule and credit loop
 ---------------------------
 
@@ -752,7 +802,9 @@ decompressor's line read a stage of its own, because release 2.0 spent a
 quarter of its memory clock power on unselected memories in the sustained
 run (runs 13 and 14). The 1.333 GHz grade called for no RTL change either:
 at 0.750 ns no endpoint failed after placement, after the clock tree or at
-sign-off (run 21).
+sign-off (run 21). The eighth change is the prefix cut of release 4.1,
+for the grade's power goal of 95.0 mW (run 23). It is selected by the
+grade's design file, so the 1.2 GHz levels' RTL is unchanged.
 
 Size
 ----
