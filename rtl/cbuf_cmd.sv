@@ -175,7 +175,17 @@ module cbuf_cmd
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // CONFIGURATION REGISTER CLOCKS
+  // On the 1.333 GHz grade the registers that load once a packet take gated clocks, because
+  // they hold through a stream and would otherwise take every edge.
+  logic check_clk;
+  logic multiply_clk;
+  logic layer_clk;
+  logic dict_clk;
+  logic run_clk;
+  logic beat_clk;
+
+  always_ff @(posedge check_clk) begin
     if (state == CHECK) begin
       reject_early <= reject_next;
       write_halves <= {span > 13'd256, start < 12'd256};
@@ -199,7 +209,7 @@ module cbuf_cmd
 
   assign sum = 12'(product) + 12'(addend);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     if (state == CHECK) begin
       product <= 11'd0;
       product_over <= 1'b0;
@@ -335,7 +345,7 @@ module cbuf_cmd
   assign write_beat = take && state == WRITE;
   assign read_beat = issue && header_sent && opcode != OP_READ_STATUS;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (execute) begin
       next_address <= start[8:0];
     end else if (write_beat || read_beat) begin
@@ -343,7 +353,7 @@ module cbuf_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (write_beat || read_beat) begin
       address <= next_address;
     end
@@ -384,11 +394,66 @@ module cbuf_cmd
     end
   end
 
+  // CONFIGURATION REGISTER GATES
+  generate
+    if (cbuf_grade::BANK_GATES) begin : g_bank_gates
+      cbuf_clock_gate u_gate_check (
+        .clk       (clk),
+        .enable    (state == CHECK),
+        .scan_en   (scan_en),
+        .gated_clk (check_clk)
+      );
+
+      cbuf_clock_gate u_gate_multiply (
+        .clk       (clk),
+        .enable    (state == CHECK || state == MULTIPLY),
+        .scan_en   (scan_en),
+        .gated_clk (multiply_clk)
+      );
+
+      // The layer and dictionary registers also open for the synchronous reset
+      cbuf_clock_gate u_gate_layer (
+        .clk       (clk),
+        .enable    (!rst_n || (execute && opcode == OP_SET_LAYER)),
+        .scan_en   (scan_en),
+        .gated_clk (layer_clk)
+      );
+
+      cbuf_clock_gate u_gate_dict (
+        .clk       (clk),
+        .enable    (!rst_n || (execute && opcode == OP_SET_DICT)),
+        .scan_en   (scan_en),
+        .gated_clk (dict_clk)
+      );
+
+      cbuf_clock_gate u_gate_run (
+        .clk       (clk),
+        .enable    (state == DECIDE || execute),
+        .scan_en   (scan_en),
+        .gated_clk (run_clk)
+      );
+
+      cbuf_clock_gate u_gate_beat (
+        .clk       (clk),
+        .enable    (execute || write_beat || read_beat),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+      );
+    end else begin : g_bank_clock
+      assign check_clk = clk;
+      assign multiply_clk = clk;
+      assign layer_clk = clk;
+      assign dict_clk = clk;
+      assign run_clk = clk;
+      assign beat_clk = clk;
+    end
+  endgenerate
+
   // LAYER AND DICTIONARY REGISTERS
   // Each decode lane gets its own copy of the step terms, which fan out to every weight
   // of the lane.
   for (genvar L = 0; L < DECODE_LANES; L++) begin : g_step
-    always_ff @(posedge clk) begin
+    always_ff @(posedge layer_clk) begin
       if (!rst_n) begin
         step0[L] <= 5'd0;
         step1[L] <= 5'd0;
@@ -399,7 +464,7 @@ module cbuf_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layer_clk) begin
     if (!rst_n) begin
       threshold <= 7'd0;
     end else if (execute && opcode == OP_SET_LAYER) begin
@@ -413,7 +478,7 @@ module cbuf_cmd
     assign dict_next[11*e +: 11] = {operand[16*e+8 +: 8], kind[e]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dict_clk) begin
     if (!rst_n) begin
       dict0 <= '0;
       dict1 <= '0;
@@ -435,7 +500,7 @@ module cbuf_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (state == DECIDE) begin
       run_halves <= {run_upper, !base[9]};
     end
@@ -464,7 +529,7 @@ module cbuf_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (execute) begin
       open_buf <= buffer;
       open_count <= open_windows;

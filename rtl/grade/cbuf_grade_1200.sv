@@ -3,4 +3,6 @@ package cbuf_grade;
 
   localparam bit PREFIX_PAIR = 1'b0;
 
+  localparam bit BANK_GATES = 1'b0;
+
 endpackage

@@ -3,4 +3,6 @@ package cbuf_grade;
 
   localparam bit PREFIX_PAIR = 1'b1;   // prefix cut of release 4.1
 
+  localparam bit BANK_GATES = 1'b1;   // clock gates on the configuration registers
+
 endpackage
