@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all check-docs kit synth floorplan pdn scan global place report families picture spares-picture equivalence ci-flow test credit-grid checks \
   check-faults check-memory-map ci reset-seeds formal \
-  signoff-ci scan-shift checks-final scan-shift-final macro-selects times clean FORCE
+  signoff-ci scan-shift checks-final scan-shift-final macro-selects power-table times clean FORCE
 
 THREADS ?= 4
 
@@ -607,6 +607,30 @@ $(BENCH_DIR)/macro_selects.txt: $(TEST_DIR)/macro_selects.log
 	  $< > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# POWER TABLE
+# Sign-off's power of each instance in the window of its level, by unit and column, with each
+# memory's selects in the same window. It reads the last whole sign-off run of the level, or
+# the run that POWER_RUN names. Outside CI.
+LIMITS_FILE = $(subst .toml,.limits.toml,$(SIGNOFF_CONFIG))
+WINDOW_FROM_NS := $(shell sed -n 's/^from_ns *= *\([0-9.]*\).*/\1/p' $(LIMITS_FILE))
+WINDOW_TO_NS := $(shell sed -n 's/^to_ns *= *\([0-9.]*\).*/\1/p' $(LIMITS_FILE))
+POWER_RUN ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
+
+power-table: $(REPORTS)/power_table.txt
+	@cat $<
+
+$(TEST_DIR)/window_selects.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/workload.hex $(LIMITS_FILE)
+	@mkdir -p $(TEST_DIR)
+	$< +test=workload +period_ns=$(BENCH_PERIOD_NS) +select_from_ns=$(WINDOW_FROM_NS) +select_to_ns=$(WINDOW_TO_NS) \
+	  > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(bench_passed)
+
+$(REPORTS)/power_table.txt: $(POWER_RUN)/power/instances.tsv $(TEST_DIR)/window_selects.log scripts/power_table.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/power_table.py --power $< --netlist $(POWER_RUN)/layout/final.v \
+	  --selects $(TEST_DIR)/window_selects.log > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 # RESET SEEDS
 # The reset cases on the jittered bench with seeds 1 to 40 and on plain synchronizers, three runs
 # at a time. The runs go on past the errors of the reset handshake check, so that the summary
@@ -820,8 +844,9 @@ $(CHECKS_DIR)/docs_faults.txt: README.rst scripts/check_docs.py tests/cases/bad_
 	mv $@.new $@
 
 # RELEASED LAYOUTS
-# Releases 2.2, 3.0 and 4.0 are the bases of later metal-only fixes, so main must rebuild their
-# layouts byte for byte. The sums of each one's placed DEF, final DEF and final netlist are
+# Releases 2.2 and 3.0 are the bases of later metal-only fixes, so main must rebuild their
+# layouts byte for byte, as it must release 4.1's once it has landed. Release 4.1 supersedes
+# release 4.0, whose layout is rebuilt from its own commit. The sums of each one's placed DEF, final DEF and final netlist are
 # committed with their generator under its views, at the thread count of the release run. CI
 # checks the placed DEF and make signoff the final files. The check must fail on a build of
 # release 2.2 whose settings file moves one M9 strap group by one track.
