@@ -244,6 +244,7 @@ module cbuf
   ) u_stream (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .run_valid      (run_valid),
     .run_buf        (run_buf),
     .run_windows    (run_windows),

@@ -6,6 +6,7 @@ module cbuf_stream
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // RUNS
   input  logic        run_valid,
@@ -100,7 +101,25 @@ module cbuf_stream
     end
   end
 
-  always_ff @(posedge clk) begin
+  // RUN FIELD CLOCK
+  // On the 1.333 GHz grade the queued and active run fields take a gated clock, because they
+  // load once a run.
+  logic run_clk;
+
+  generate
+    if (cbuf_grade::BANK_GATES) begin : g_bank_gates
+      cbuf_clock_gate u_gate_run (
+        .clk       (clk),
+        .enable    (run_valid || promote),
+        .scan_en   (scan_en),
+        .gated_clk (run_clk)
+      );
+    end else begin : g_bank_clock
+      assign run_clk = clk;
+    end
+  endgenerate
+
+  always_ff @(posedge run_clk) begin
     if (run_valid && !take_incoming) begin
       queued_buf <= run_buf;
       queued_last_window <= incoming_last_window;
@@ -183,7 +202,7 @@ module cbuf_stream
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (promote) begin
       active_buf <= queued_buf;
       active_last_window <= queued_last_window;
