@@ -2,15 +2,17 @@
 
 # HAND-OFF SDC
 # A top's timer has no sign-off SDC procedures, so each mode's view is written from the routed block
-# with every port budget turned into a plain number against the clock port. These explicit
-# rules take the place of the copy made by the views' pattern rule.
+# with every port budget turned into a plain number against the clock port. The source is the
+# level's SDC of that mode.
 VIEW_SDC_FILES = $(foreach mode,$(MODES),$(VIEWS)/cbuf_$(mode).sdc)
 VIEW_SDC_INPUTS = $(BUILD)/final.odb $(VIEWS)/cbuf_SS.spef $(VIEWS)/cbuf_FF.spef
 VIEW_SDC_CHECK = $(BUILD)/view_sdc_check
 
-$(VIEW_SDC_FILES): $(VIEWS)/cbuf_%.sdc: constraints/cbuf_%.sdc $(VIEW_SDC_INPUTS) scripts/view_sdc.tcl
+$(foreach mode,$(MODES),$(eval $(VIEWS)/cbuf_$(mode).sdc $(VIEW_SDC_CHECK)/report_$(mode).txt: $(MODE_SDC_$(mode))))
+
+$(VIEW_SDC_FILES): $(VIEWS)/cbuf_%.sdc: $(VIEW_SDC_INPUTS) scripts/view_sdc.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	STAGE_INPUT=$(BUILD)/final.odb VIEWS=$(VIEWS) VIEW_MODE=$* VIEW_SOURCE_SDC=$< VIEW_SDC=$@ \
+	STAGE_INPUT=$(BUILD)/final.odb VIEWS=$(VIEWS) VIEW_MODE=$* VIEW_SOURCE_SDC=$(MODE_SDC_$*) VIEW_SDC=$@ \
 	  $(TIMED) $(LOGS)/view_sdc_$*.time $(PLACE_ROUTE) -log $(LOGS)/view_sdc_$*.log scripts/view_sdc.tcl > /dev/null \
 	  || { grep 'view_sdc:' $(LOGS)/view_sdc_$*.log || tail -20 $(LOGS)/view_sdc_$*.log; exit 1; }
 
@@ -23,11 +25,11 @@ EDITED_SDC_PORT = pe_wb_data[5]
 
 # $(call view_sdc_check,MODE,VIEW,REPORT,NAME), with the log and wall time under NAME in the logs
 define view_sdc_check
-STAGE_INPUT=$(BUILD)/final.odb VIEWS=$(VIEWS) VIEW_MODE=$(1) VIEW_SOURCE_SDC=constraints/cbuf_$(1).sdc VIEW_SDC=$(2) \
+STAGE_INPUT=$(BUILD)/final.odb VIEWS=$(VIEWS) VIEW_MODE=$(1) VIEW_SOURCE_SDC=$(MODE_SDC_$(1)) VIEW_SDC=$(2) \
   VIEW_SDC_REPORT=$(3) $(TIMED) $(LOGS)/$(4).time $(PLACE_ROUTE) -log $(LOGS)/$(4).log scripts/check_view_sdc.tcl > /dev/null
 endef
 
-$(VIEW_SDC_CHECK)/report_%.txt: $(VIEWS)/cbuf_%.sdc constraints/cbuf_%.sdc $(VIEW_SDC_INPUTS) scripts/check_view_sdc.tcl
+$(VIEW_SDC_CHECK)/report_%.txt: $(VIEWS)/cbuf_%.sdc $(VIEW_SDC_INPUTS) scripts/check_view_sdc.tcl
 	@mkdir -p $(VIEW_SDC_CHECK) $(LOGS)
 	$(call view_sdc_check,$*,$<,$@.new,view_sdc_check_$*) \
 	  || { grep -s FAIL $@.new || tail -20 $(LOGS)/view_sdc_check_$*.log; exit 1; }

@@ -3,8 +3,11 @@
 
 # CORNERS AND MODES
 # From the clock tree on, every stage times both modes at the slow and the fast corner.
-# The typical corner serves the final report and the hand-off views.
+# The typical corner serves the final report and the hand-off views. A level may name a shift
+# SDC of its own, and the views take each mode's file from MODE_SDC_func and MODE_SDC_shift.
 SHIFT_SDC ?= constraints/cbuf_shift.sdc
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 LIB_FILES_FF = $(subst _SS_,_FF_,$(LIB_FILES_SS))
 LIB_FILES_TT = $(subst _SS_,_TT_,$(LIB_FILES_SS))
 VIEW_CORNERS = SS TT FF
@@ -83,10 +86,6 @@ $(VIEWS)/cbuf.v: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.v $@
 
-$(VIEWS)/cbuf_%.sdc: constraints/cbuf_%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
 # ABSTRACT
 # The writer stops on any cell or shape below M5 in the keep-out square, whose side the level's
 # targets give. Its check must fail on copies of the abstract with the whole outline obstructed,
@@ -129,8 +128,9 @@ $(CHECKS_DIR)/abstract_faults.txt: $(VIEWS)/cbuf.lef $(BUILD)/final.odb flow/abs
 # written from the SDC files without their set_driving_cell lines. Each corner has a
 # session of its own, since with several corners loaded every model would get the slow
 # clock-to-output times. That session writes the SPEF and the models of both modes.
-$(BUILD)/model_%.sdc: constraints/cbuf_%.sdc
-	sed '/set_driving_cell/d' $< > $@
+$(foreach mode,$(MODES),$(eval $(BUILD)/model_$(mode).sdc: $(MODE_SDC_$(mode))))
+$(BUILD)/model_%.sdc:
+	sed '/set_driving_cell/d' $(MODE_SDC_$*) > $@
 
 $(VIEWS)/cbuf_func_%.lib $(VIEWS)/cbuf_shift_%.lib $(VIEWS)/cbuf_%.spef: $(BUILD)/final.odb \
   $(BUILD)/model_func.sdc $(BUILD)/model_shift.sdc flow/timing_view.tcl flow/scenes.tcl \
