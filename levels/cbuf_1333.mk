@@ -7,6 +7,8 @@ RELEASE = 4.0
 CELL_NAME = cbuf
 # The grade drops into release 2.2's place: its abstract must keep release 2.2's outline and pins.
 PIN_COMPAT_REFERENCE = views/2.2/cbuf.lef
+# The grade times scan_en in shift, against both clocks, where the 1.2 GHz levels hold it.
+SHIFT_SDC = constraints/cbuf_1333_shift.sdc
 
 # OWN CHECKS
 # The benches and reset seeds at the grade's core period of 0.750 ns. The layout must equal

@@ -10,8 +10,16 @@ vars = { DESIGN_FILE = "design_1333.json" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cbuf_shift.sdc"]
+sdc = ["constraints/cbuf_1333_shift.sdc"]
 vars = { DESIGN_FILE = "design_1333.json" }
+
+# SCAN ENABLE
+# The grade leaves scan_en free in shift, where it reaches both clocks' registers.
+[[crossing]]
+scheme = "other"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "in scan shift scan_en is timed as a port against the budget of each clock, since it reaches the scan flops and clock gates of both; both clocks run at 10 ns and it changes only between shifting and capture"
 
 [files]
 synth = "build/cbuf_1333/synth/cbuf_synth.v"
