@@ -201,6 +201,39 @@ $(CHECKS_DIR)/timing_model_faults.txt: $(MODEL_CHECK_DIR)/flat_func_$(EDITED_COR
 	echo "timing_model: the check failed on the model with the edited arcs of $(EDITED_OUTPUT) and $(EDITED_INPUT)" >> $@.new
 	mv $@.new $@
 
+# SCAN_EN ARCS
+# A level that times scan_en in shift (SCAN_EN_TIMED = 1) hands off shift models with its setup
+# and hold against both clocks. The check must also fail on copies of the FF shift model without
+# any scan_en arc and without only its hold against noc_clk.
+SCAN_EN_CLOCKS = core_clk noc_clk
+CHECK_SCAN_EN_ARCS = python3 scripts/check_scan_en_arcs.py $(addprefix --clock ,$(SCAN_EN_CLOCKS))
+SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cbuf_shift_$(corner).lib)
+BAD_SCAN_EN_ARCS = $(BUILD)/bad_scan_en_arcs
+
+.PHONY: scan-en-arcs
+
+$(CHECKS_DIR)/scan_en_arcs.txt: $(SHIFT_MODELS) scripts/check_scan_en_arcs.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SCAN_EN_ARCS) $(SHIFT_MODELS) > $@.new || { grep FAIL $@.new || cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_DIR)/scan_en_arcs_faults.txt: $(VIEWS)/cbuf_shift_FF.lib scripts/check_scan_en_arcs.py \
+  tests/cases/make_bad_scan_en_arcs.py scripts/check_faults.py
+	@mkdir -p $(CHECKS_DIR) $(LOGS)
+	rm -rf $(BAD_SCAN_EN_ARCS)
+	python3 tests/cases/make_bad_scan_en_arcs.py --lib $< --out $(BAD_SCAN_EN_ARCS) > $(LOGS)/bad_scan_en_arcs.log \
+	  || { cat $(LOGS)/bad_scan_en_arcs.log; exit 1; }
+	python3 scripts/check_faults.py --jobs $(THREADS) --check scan_en_arcs='$(CHECK_SCAN_EN_ARCS)' \
+	  $(BAD_SCAN_EN_ARCS)/cases.json > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+scan-en-arcs: $(CHECKS_DIR)/scan_en_arcs.txt $(CHECKS_DIR)/scan_en_arcs_faults.txt
+	@tail -qn 1 $^
+
+ifeq ($(SCAN_EN_TIMED),1)
+views: scan-en-arcs
+endif
+
 # FINAL REPORT AND PICTURE
 # The report fails on negative slack in any scene, a broken slew, capacitance or fanout
 # limit, a clock pin over 60 ps at the typical corner, a port register too far from its

@@ -9,6 +9,7 @@ CELL_NAME = cbuf
 PIN_COMPAT_REFERENCE = views/2.2/cbuf.lef
 # The grade times scan_en in shift, against both clocks, where the 1.2 GHz levels hold it.
 SHIFT_SDC = constraints/cbuf_1333_shift.sdc
+SCAN_EN_TIMED = 1
 
 # OWN CHECKS
 # The benches and reset seeds at the grade's core period of 0.750 ns. The layout must equal
