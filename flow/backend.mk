@@ -173,6 +173,11 @@ endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
 
+# A level that times scan_en in shift also compares its setup and hold against each clock alone.
+ifeq ($(SCAN_EN_TIMED),1)
+$(MODEL_CHECK_DIR)/flat_shift_%.txt $(MODEL_CHECK_DIR)/report_shift_%.txt: export MODEL_CLOCK_PORTS = scan_en
+endif
+
 MODEL_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/report_$(mode)_$(corner).txt))
 
 $(CHECKS_DIR)/timing_model.txt: $(MODEL_REPORTS)

@@ -7,6 +7,8 @@ set environment_file $folder/environment_${mode}_$corner.sdc
 set wrapper_file $folder/wrapper_${mode}_$corner.v
 set tolerance_ps 2.0
 set tolerance_share 0.02
+# Ports that are also compared against each capture clock on its own, as port@clock.
+set clocked_ports [expr {[info exists ::env(MODEL_CLOCK_PORTS)] ? $::env(MODEL_CLOCK_PORTS) : {}}]
 file mkdir $folder
 
 # Worst setup and hold slack of each data port, in ps, as {direction late early}, with "-"
@@ -14,11 +16,12 @@ file mkdir $folder
 # setup or hold time at an input, the clock-to-output time at an output. A bound that ends
 # on a pin without a check (the reset at a gate that test_mode holds) has no clock, and no
 # Liberty arc can stand for it, so such paths are left out on both sides.
-proc worst {port direction side} {
+proc worst {port direction side {clock ""}} {
   set from [expr {$direction eq "input" ? "-from" : "-to"}]
   set found {- -}
   foreach path [find_timing_paths $from [get_ports $port] -path_delay $side -group_path_count 1000] {
     if {[$path target_clk] eq "NULL"} continue
+    if {$clock ne "" && [get_name [$path target_clk]] ne $clock} continue
     set slack [expr {[$path slack] * 1e12}]
     if {[lindex $found 0] eq "-" || $slack < [lindex $found 0]} {
       set figure [expr {$direction eq "input" ? [$path margin] : [$path data_arrival_time]}]
@@ -40,6 +43,14 @@ proc port_slacks {} {
     lassign [worst $port $direction max] late ::figures($port,max)
     lassign [worst $port $direction min] early ::figures($port,min)
     dict set found $port [list $direction $late $early]
+  }
+  foreach port $::clocked_ports {
+    set direction [get_property [get_ports $port] direction]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      lassign [worst $port $direction max $clock] late ::figures($port@$clock,max)
+      lassign [worst $port $direction min $clock] early ::figures($port@$clock,min)
+      dict set found $port@$clock [list $direction $late $early]
+    }
   }
   return $found
 }
