@@ -775,6 +775,15 @@ ASAP7 scan flop has only its inverted output, so ``scan_out[i]`` repeats
 ``scan_in[i]`` after exactly the chain's length in cycles, inverted when that
 length is odd. In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
 
+On the 1.333 GHz grade from release 4.1, ``scan_en`` is timed in ``shift``
+instead of being held at 1. Its shift SDC gives it the shift port budget
+against ``core_clk`` and ``noc_clk`` alike, since it reaches the scan flops
+and clock gates of both, and the grade's shift models carry setup and hold
+arcs of ``scan_en`` against each clock. A top can therefore time the switch
+between shift and capture at the block's pin. Releases 2.2 and 3.0 hold
+``scan_en`` by case analysis in both modes, and ``test_mode`` stays held in
+every release.
+
 .. list-table:: Scan chains (run 17 layout, as in run 14)
    :header-rows: 1
    :widths: 20 30 25 25
@@ -933,6 +942,9 @@ its driving cells. The top loads it in its shift mode in place of the
 functional model. It then sees the setup and hold of ``scan_in`` and the
 clock-to-output of ``scan_out`` against the block's own clock tree, while the
 shift paths inside the block stay signed off in the block.
+On the 1.333 GHz grade from release 4.1 the top also sees the setup and hold
+of ``scan_en`` against both clocks, and the model check compares them
+against each clock as well as at the worst of the two.
 
 The model check's worst difference, the model's figure less the flat one,
 over both modes and every check of each port group (run 17 layout, ``make
@@ -1107,6 +1119,7 @@ Known weaknesses
   reset synchronizers (views section).
 * The model check compares each table at one point only, with an ideal input
   slew, a 4 fF load and an ideal clock at the port.
-* ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no
-  model has an arc for them and the switch between shift and capture is not
-  timed.
+* In releases 2.2 and 3.0, ``scan_en`` and ``test_mode`` are held by case
+  analysis in both modes, so no model has an arc for them and the switch
+  between shift and capture is not timed. The 1.333 GHz grade times
+  ``scan_en`` in ``shift`` from release 4.1 (scan section).

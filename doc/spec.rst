@@ -412,6 +412,9 @@ The two clocks are asynchronous. In ``func`` both run at speed with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 10 ns with
 ``scan_en`` and ``test_mode`` at 1. Each mode has its own SDC
 (``constraints/cbuf_func.sdc``, ``constraints/cbuf_shift.sdc``).
+From release 4.1 the 1.333 GHz grade has a shift SDC of its own
+(``constraints/cbuf_1333_shift.sdc``), which holds only ``test_mode`` at 1
+and times ``scan_en`` as an input against both clocks.
 
 Only the fill and drain FIFOs carry data between the domains. Their words
 are written in the source domain and read through a multiplexer that the
@@ -913,9 +916,12 @@ gate delay (about 70 ps at SS) after the registers, which the delta-table
 reads and the 50 ps of hold at the memory inputs could not afford.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both resets are held
-high. The ASAP7 scan flop has only the inverted output ``QN``, so each
-``scan_out`` bit follows its ``scan_in`` bit after exactly the chain's length
-in cycles, inverted when that length is odd. The shift testbench
+high. On the 1.333 GHz grade from release 4.1, ``scan_en`` carries the shift
+port budget against each clock instead of a fixed value, so its switch into
+and out of shift is timed at every scan flop and clock gate. The ASAP7 scan
+flop has only the inverted output ``QN``, so each ``scan_out`` bit follows
+its ``scan_in`` bit after exactly the chain's length in cycles, inverted
+when that length is odd. The shift testbench
 (``tb/cbuf_scan_shift_tb.sv``) checks this for all 16 chains of the stitched
 netlist against the lengths in the chain table of the last stitching
 step.
