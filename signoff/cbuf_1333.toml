@@ -13,13 +13,9 @@ name = "shift"
 sdc = ["constraints/cbuf_1333_shift.sdc"]
 vars = { DESIGN_FILE = "design_1333.json" }
 
-# SCAN ENABLE
-# The grade leaves scan_en free in shift, where it reaches both clocks' registers.
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "in scan shift scan_en is timed as a port against the budget of each clock, since it reaches the scan flops and clock gates of both; both clocks run at 10 ns and it changes only between shifting and capture"
+# The grade's shift SDC leaves scan_en free and times it against both clocks, so it is a
+# synchronous input there. The crossing search holds it at 0 as the inserted scan enable and
+# finds no crossing from it, so it has no [[crossing]] entry.
 
 [files]
 synth = "build/cbuf_1333/synth/cbuf_synth.v"
