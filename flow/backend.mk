@@ -3,8 +3,11 @@
 
 # CORNERS AND MODES
 # From the clock tree on, every stage times both modes at the slow and the fast corner.
-# The typical corner serves the final report and the hand-off views.
+# The typical corner serves the final report and the hand-off views. A level may name a shift
+# SDC of its own, and the views take each mode's file from MODE_SDC_func and MODE_SDC_shift.
 SHIFT_SDC ?= constraints/cbuf_shift.sdc
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 LIB_FILES_FF = $(subst _SS_,_FF_,$(LIB_FILES_SS))
 LIB_FILES_TT = $(subst _SS_,_TT_,$(LIB_FILES_SS))
 VIEW_CORNERS = SS TT FF
@@ -83,10 +86,6 @@ $(VIEWS)/cbuf.v: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.v $@
 
-$(VIEWS)/cbuf_%.sdc: constraints/cbuf_%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
 # ABSTRACT
 # The writer stops on any cell or shape below M5 in the keep-out square, whose side the level's
 # targets give. Its check must fail on copies of the abstract with the whole outline obstructed,
@@ -129,8 +128,9 @@ $(CHECKS_DIR)/abstract_faults.txt: $(VIEWS)/cbuf.lef $(BUILD)/final.odb flow/abs
 # written from the SDC files without their set_driving_cell lines. Each corner has a
 # session of its own, since with several corners loaded every model would get the slow
 # clock-to-output times. That session writes the SPEF and the models of both modes.
-$(BUILD)/model_%.sdc: constraints/cbuf_%.sdc
-	sed '/set_driving_cell/d' $< > $@
+$(foreach mode,$(MODES),$(eval $(BUILD)/model_$(mode).sdc: $(MODE_SDC_$(mode))))
+$(BUILD)/model_%.sdc:
+	sed '/set_driving_cell/d' $(MODE_SDC_$*) > $@
 
 $(VIEWS)/cbuf_func_%.lib $(VIEWS)/cbuf_shift_%.lib $(VIEWS)/cbuf_%.spef: $(BUILD)/final.odb \
   $(BUILD)/model_func.sdc $(BUILD)/model_shift.sdc flow/timing_view.tcl flow/scenes.tcl \
@@ -173,6 +173,11 @@ endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
 
+# A level that times scan_en in shift also compares its setup and hold against each clock alone.
+ifeq ($(SCAN_EN_TIMED),1)
+$(MODEL_CHECK_DIR)/flat_shift_%.txt $(MODEL_CHECK_DIR)/report_shift_%.txt: export MODEL_CLOCK_PORTS = scan_en
+endif
+
 MODEL_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/report_$(mode)_$(corner).txt))
 
 $(CHECKS_DIR)/timing_model.txt: $(MODEL_REPORTS)
@@ -200,6 +205,39 @@ $(CHECKS_DIR)/timing_model_faults.txt: $(MODEL_CHECK_DIR)/flat_func_$(EDITED_COR
 	test "$$(grep -c '^FAIL' $@.new)" -le 4 || { cat $@.new; echo "the check failed on arcs that were not edited"; exit 1; }
 	echo "timing_model: the check failed on the model with the edited arcs of $(EDITED_OUTPUT) and $(EDITED_INPUT)" >> $@.new
 	mv $@.new $@
+
+# SCAN_EN ARCS
+# A level that times scan_en in shift (SCAN_EN_TIMED = 1) hands off shift models with its setup
+# and hold against both clocks. The check must also fail on copies of the FF shift model without
+# any scan_en arc and without only its hold against noc_clk.
+SCAN_EN_CLOCKS = core_clk noc_clk
+CHECK_SCAN_EN_ARCS = python3 scripts/check_scan_en_arcs.py $(addprefix --clock ,$(SCAN_EN_CLOCKS))
+SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cbuf_shift_$(corner).lib)
+BAD_SCAN_EN_ARCS = $(BUILD)/bad_scan_en_arcs
+
+.PHONY: scan-en-arcs
+
+$(CHECKS_DIR)/scan_en_arcs.txt: $(SHIFT_MODELS) scripts/check_scan_en_arcs.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SCAN_EN_ARCS) $(SHIFT_MODELS) > $@.new || { grep FAIL $@.new || cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(CHECKS_DIR)/scan_en_arcs_faults.txt: $(VIEWS)/cbuf_shift_FF.lib scripts/check_scan_en_arcs.py \
+  tests/cases/make_bad_scan_en_arcs.py scripts/check_faults.py
+	@mkdir -p $(CHECKS_DIR) $(LOGS)
+	rm -rf $(BAD_SCAN_EN_ARCS)
+	python3 tests/cases/make_bad_scan_en_arcs.py --lib $< --out $(BAD_SCAN_EN_ARCS) > $(LOGS)/bad_scan_en_arcs.log \
+	  || { cat $(LOGS)/bad_scan_en_arcs.log; exit 1; }
+	python3 scripts/check_faults.py --jobs $(THREADS) --check scan_en_arcs='$(CHECK_SCAN_EN_ARCS)' \
+	  $(BAD_SCAN_EN_ARCS)/cases.json > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+scan-en-arcs: $(CHECKS_DIR)/scan_en_arcs.txt $(CHECKS_DIR)/scan_en_arcs_faults.txt
+	@tail -qn 1 $^
+
+ifeq ($(SCAN_EN_TIMED),1)
+views: scan-en-arcs
+endif
 
 # FINAL REPORT AND PICTURE
 # The report fails on negative slack in any scene, a broken slew, capacitance or fanout

@@ -10,8 +10,12 @@ vars = { DESIGN_FILE = "design_1333.json" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cbuf_shift.sdc"]
+sdc = ["constraints/cbuf_1333_shift.sdc"]
 vars = { DESIGN_FILE = "design_1333.json" }
+
+# The grade's shift SDC leaves scan_en free and times it against both clocks, so it is a
+# synchronous input there. The crossing search holds it at 0 as the inserted scan enable and
+# finds no crossing from it, so it has no [[crossing]] entry.
 
 [files]
 synth = "build/cbuf_1333/synth/cbuf_synth.v"
