@@ -143,6 +143,10 @@ class Buffer:
         self.lines = [None] * LINES
         self.prefix = [None] * (MAX_WINDOWS // 2)
 
+    def forget_lines(self, lines):
+        for line in lines:
+            self.lines[line] = None
+
     def prefix_word(self, window):
         row = self.prefix[window // 2]
         if row is None:
@@ -174,7 +178,8 @@ class Output:
 class CbufModel:
     """State of the block, changed one packet or one writeback at a time in the order they take effect."""
 
-    def __init__(self):
+    def __init__(self, prefix_pair=False):
+        self.prefix_pair = prefix_pair    # a prefix row is written once for its two windows
         self.index = [None] * INDEX_ROWS
         self.base = [[None] * 256 for _ in range(4)]
         self.delta = [[None] * 64 for _ in range(4)]
@@ -376,7 +381,8 @@ class CbufModel:
         if not output.dropping:
             if number % 2 == 0:
                 output.even_word = prefix_word
-                buffer.prefix[number // 2] = prefix_word
+                if not self.prefix_pair:
+                    buffer.prefix[number // 2] = prefix_word
             else:
                 buffer.prefix[number // 2] = output.even_word | prefix_word << 32
             for nibble in nibbles:
@@ -398,8 +404,11 @@ class CbufModel:
         return output.accepted == output.count
 
     def close_output(self):
-        self.last_stored = self.output.stored
-        self.last_end = self.output.position
+        output = self.output
+        if self.prefix_pair and output.stored % 2:
+            self.buffers[output.buffer].prefix[output.stored // 2] = output.even_word
+        self.last_stored = output.stored
+        self.last_end = output.position
         self.output = None
 
 
@@ -430,8 +439,8 @@ class Scenario:
     HOLD_RUNS = 2                     # timed drain hold: the windows up to its op mark are sent before it ends
     HOLD_STOPS = 4                    # timed drain hold: no window from its op mark on is sent while it lasts
 
-    def __init__(self):
-        self.model = CbufModel()
+    def __init__(self, prefix_pair=False):
+        self.model = CbufModel(prefix_pair)
         self.events = []
         self.op_events = []           # event numbers of expected windows
         self.pending = []             # writebacks (event number, values) not yet taken by an output
@@ -444,6 +453,7 @@ class Scenario:
         self.wb_halves = {}
         self.windows = 0
         self.markers = 0
+        self.cut_output = None        # event of a core reset that cut an output still taking writebacks
 
     def _emit(self, kind, value=0, flags=0, marks=None, note=""):
         self.events.append(Event(kind, value, flags, marks, note))
@@ -463,6 +473,11 @@ class Scenario:
 
     def writeback(self, values, gated=False):
         """Offer one writeback; a gated one is offered only after every window before it has been received."""
+        if self.cut_output is not None:
+            if not gated or not any(self.cut_output < number < len(self.events) for number in self.op_events):
+                raise ModelError("a writeback after a core reset that cut an output still taking writebacks must be "
+                                 "gated behind a window sent after the reset, or the bench offers it to that output")
+            self.cut_output = None
         event = self._emit("wb", pack_values(values), self.GATED if gated else 0)
         self.pending.append((event, list(values)))
         self._feed()
@@ -627,8 +642,18 @@ class Scenario:
         else:
             self._emit("reset_core", marks=marks)
         model = self.model
-        if model.output is not None:
-            model.buffers[model.output.buffer].forget()
+        output = model.output
+        if output is not None:
+            waiting = output.accepted < output.count
+            if waiting:
+                self.cut_output = len(self.events) - 1
+            # An untimed reset falls at least three cycles after the writeback that it marks, when that writeback's
+            # prefix row has been written and its lines may not have been. With no writeback after the mark, the
+            # rows of the stored windows are known.
+            if waiting and fall_ps is None and wb_mark is not None and wb_mark == output.last_writeback:
+                model.buffers[output.buffer].forget_lines(output.touched)
+            else:
+                model.buffers[output.buffer].forget()
         if cut:
             model.forget_written(cut, taken)
         self.pending = []

@@ -38,11 +38,11 @@ CREDIT_DELAY = 3                 # the credit of a window taken in cycle s comes
 class Case:
 
     def __init__(self, name, seed, fill=100, drain=100, writeback=100, senders_drop=False, figures=False,
-                 full_rate=False, drain_burst=0, latency=False):
+                 full_rate=False, drain_burst=0, latency=False, prefix_pair=False):
         self.name = name
         self.rng = random.Random(seed)
         self.seed = seed
-        self.scenario = Scenario()
+        self.scenario = Scenario(prefix_pair)
         self.fill = fill
         self.drain = drain
         self.writeback = writeback
@@ -269,8 +269,8 @@ def lines_used(scenario):
 
 # CASES
 
-def case_workload():
-    case = Case("workload", 101, figures=True, full_rate=True)
+def case_workload(prefix_pair=False):
+    case = Case("workload", 101, figures=True, full_rate=True, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     case.credit_after(None, CREDIT_DELAY, cycles=4)
@@ -292,8 +292,8 @@ def case_workload():
     return case
 
 
-def case_random(name, seed):
-    case = Case(name, seed, fill=70, drain=60, writeback=65, senders_drop=True)
+def case_random(name, seed, prefix_pair=False):
+    case = Case(name, seed, fill=70, drain=60, writeback=65, senders_drop=True, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     model = scenario.model
     host = Host(case, junk=True)
@@ -424,8 +424,8 @@ def random_rejected(host, rng):
         host.send(READ_PREFIX, rng.randrange(2), 0, (), rng.choice([0, 257]), note="READ_PREFIX count")
 
 
-def case_layers():
-    case = Case("layers", 301, fill=85, drain=80, writeback=80)
+def case_layers(prefix_pair=False):
+    case = Case("layers", 301, fill=85, drain=80, writeback=80, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
 
@@ -557,8 +557,8 @@ def lines_used_of(scenario, buffer):
     return count
 
 
-def case_overflow():
-    case = Case("overflow", 401, drain_burst=240)
+def case_overflow(prefix_pair=False):
+    case = Case("overflow", 401, drain_burst=240, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
 
@@ -608,8 +608,8 @@ def case_overflow():
     return case
 
 
-def case_credits():
-    case = Case("credits", 501)
+def case_credits(prefix_pair=False):
+    case = Case("credits", 501, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.set_layer(step_term(1, 0, 3), step_term(1, 0, 1), 0)
@@ -632,8 +632,8 @@ def case_credits():
     return case
 
 
-def case_review():
-    case = Case("review", 601, drain=50)
+def case_review(prefix_pair=False):
+    case = Case("review", 601, drain=50, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.set_layer(step_term(1, 0, 3), step_term(0, 0, 0), 0)
@@ -761,8 +761,8 @@ def case_review():
     return case
 
 
-def case_commands():
-    case = Case("commands", 701, fill=90, drain=90)
+def case_commands(prefix_pair=False):
+    case = Case("commands", 701, fill=90, drain=90, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case, junk=True)
     host.set_layer(step_term(1, 0, 3), step_term(0, 0, 0), 0)
@@ -879,8 +879,8 @@ def dictionary_windows(rng, dictionary):
     return [[signed8(value) for value in values] for values in windows]
 
 
-def case_reset_core():
-    case = Case("reset_core", 801)
+def case_reset_core(prefix_pair=False):
+    case = Case("reset_core", 801, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     dict_a = [(ZERO, 0), (SIGNED4, 0), (HIGH4, 0)]
@@ -1015,8 +1015,8 @@ def case_reset_core():
     return case
 
 
-def case_reset_noc():
-    case = Case("reset_noc", 901)
+def case_reset_noc(prefix_pair=False):
+    case = Case("reset_noc", 901, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.set_layer(step_term(1, 0, 3), step_term(0, 0, 0), 0)
@@ -1075,8 +1075,8 @@ def case_reset_noc():
     return case
 
 
-def case_reset_drain():
-    case = Case("reset_drain", 1101)
+def case_reset_drain(prefix_pair=False):
+    case = Case("reset_drain", 1101, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.write_lines(0, 0, [rng.getrandbits(128) for _ in range(96)])
@@ -1165,8 +1165,8 @@ def case_reset_drain():
 
 
 
-def case_reset_pairs():
-    case = Case("reset_pairs", 1301)
+def case_reset_pairs(prefix_pair=False):
+    case = Case("reset_pairs", 1301, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
@@ -1239,8 +1239,8 @@ def second_resets_in_hold(case, host, gaps):
             scenario.wait_idle()
 
 
-def case_reset_twice():
-    case = Case("reset_twice", 1501)
+def case_reset_twice(prefix_pair=False):
+    case = Case("reset_twice", 1501, prefix_pair=prefix_pair)
     host = Host(case)
     second_resets_in_hold(case, host, range(2000, 15250, 250))
     return case
@@ -1251,8 +1251,8 @@ def case_reset_twice():
 BOTH_PULSES = ((400, 700), (700, 400), (2600, 5200), (5200, 2600))
 
 
-def case_reset_both():
-    case = Case("reset_both", 1401)
+def case_reset_both(prefix_pair=False):
+    case = Case("reset_both", 1401, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
@@ -1275,8 +1275,8 @@ def case_reset_both():
     return case
 
 
-def case_xcheck():
-    case = Case("xcheck", 1201)
+def case_xcheck(prefix_pair=False):
+    case = Case("xcheck", 1201, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.set_layer(step_term(1, 0, 3), step_term(0, 0, 0), 0)
@@ -1295,8 +1295,8 @@ def case_xcheck():
     return case
 
 
-def case_latency():
-    case = Case("latency", 1001, writeback=85, latency=True)
+def case_latency(prefix_pair=False):
+    case = Case("latency", 1001, writeback=85, latency=True, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     host = Host(case)
     host.set_layer(step_term(1, 0, 3), step_term(1, 1, 2), 0)
@@ -1339,8 +1339,8 @@ def sized_window(rng, raw):
     return values
 
 
-def case_prefix_last():
-    case = Case("prefix_last", 1601)
+def case_prefix_last(prefix_pair=False):
+    case = Case("prefix_last", 1601, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
     model = scenario.model
     host = Host(case)
@@ -1413,9 +1413,9 @@ def case_prefix_last():
 
 CASES = {
     "workload": case_workload,
-    "random1": lambda: case_random("random1", 201),
-    "random2": lambda: case_random("random2", 202),
-    "random3": lambda: case_random("random3", 203),
+    "random1": lambda prefix_pair=False: case_random("random1", 201, prefix_pair),
+    "random2": lambda prefix_pair=False: case_random("random2", 202, prefix_pair),
+    "random3": lambda prefix_pair=False: case_random("random3", 203, prefix_pair),
     "layers": case_layers,
     "overflow": case_overflow,
     "credits": case_credits,
@@ -1539,6 +1539,7 @@ def main():
     args = parser.parse_args()
     names = args.names or list(CASES)
     stale = []
+    split = []
     for name in names:
         case = CASES[name]()
         records = encode(case)
@@ -1548,6 +1549,9 @@ def main():
             for number, (kind, arg, _, note) in enumerate(records):
                 print(f"{name} {number:5d} {kind:11s} {note}")
             continue
+        # same expectation from the prefix write of either grade
+        if render(encode(CASES[name](prefix_pair=True))) != text:
+            split.append(name)
         if args.check:
             if not path.exists() or path.read_text() != text:
                 stale.append(name)
@@ -1556,8 +1560,11 @@ def main():
         scenario = case.scenario
         print(f"{name}: {len(records)} records, {scenario.packets} packets ({scenario.rejected_packets} rejected), "
               f"{scenario.windows} windows, {scenario.markers} markers, {len(path.read_bytes())} bytes")
+    if split:
+        print("differ between the prefix writes of the grades: " + " ".join(split))
     if stale:
         print("out of date: " + " ".join(stale))
+    if split or stale:
         sys.exit(1)
 
 
