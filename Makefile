@@ -334,10 +334,16 @@ $(BENCH_DIR)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$
 # of both domains as the handshake of a core reset ends, runs here as well, and so does
 # reset_twice, a second core reset while the fill FIFO still holds for the first. prefix_last, whose
 # outputs end on an even window through an odd count or an overflow at an odd window, is an own case
-# too. Every case also runs once on plain synchronizers, for the reset handshake check.
+# too, and so are the cases of the prefix cut. prefix_runs has passes that end on either parity,
+# credit stalls inside a row and runs right after their buffer's output closes. prefix_flush reads
+# odd outputs as they close, rejects reads while a word is held, keeps the word across a NoC reset
+# and overflows at odd counts. A core reset loses a held word in the 1.333 GHz grade, so
+# prefix_reset has a file for each grade and runs with its own. Every case also runs once on plain
+# synchronizers, for the reset handshake check.
 SIGNOFF_CASES = workload random1 random2 random3 layers overflow credits review commands reset_core reset_noc \
   reset_drain
-JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice prefix_last
+PREFIX_CASES = prefix_runs prefix_flush prefix_reset_$(GRADE)
+JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice prefix_last $(PREFIX_CASES)
 NAIVE_CASES = reset_core reset_noc reset_drain
 JITTER_SEEDS = 1 2 3
 JITTER_MODEL = tb/models/cbuf_sync_jitter.sv

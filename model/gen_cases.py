@@ -6,8 +6,8 @@ import sys
 
 from cbuf_model import (
     CONSTANT, HIGH4, MASK128, ModelError, OPEN_OUTPUT, READ_LINES, READ_PREFIX, READ_STATUS, RUN, SET_DICT, SET_LAYER,
-    SIGNED4, UNSIGNED4, WRITE_BASE, WRITE_DELTA, WRITE_INDEX, WRITE_LINES, WRITE_PREFIX, ZERO, Scenario, compress,
-    header, requantize, step_term,
+    SIGNED4, STREAM_NIBBLES, UNSIGNED4, WRITE_BASE, WRITE_DELTA, WRITE_INDEX, WRITE_LINES, WRITE_PREFIX, ZERO, Scenario,
+    compress, header, requantize, step_term,
 )
 
 CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -1411,6 +1411,261 @@ def case_prefix_last(prefix_pair=False):
     return case
 
 
+def sized_windows(rng, stored, dropped):
+    """Windows against SIZED_DICT of which the first stored ones fit the line store, 16 to 32 nibbles each, and
+    window stored does not; the dropped windows after it alternate between no payload and a full one."""
+    total = STREAM_NIBBLES - rng.randrange(16)
+    if not 16 * stored <= total <= 32 * stored:
+        raise ModelError(f"{stored} windows of 16 to 32 nibbles cannot end at nibble {total}")
+    sizes = [total // stored] * stored
+    for number in rng.sample(range(stored), total % stored):
+        sizes[number] += 1
+    for _ in range(4 * stored):
+        first, second = rng.randrange(stored), rng.randrange(stored)
+        if sizes[first] < 32 and sizes[second] > 16:
+            sizes[first] += 1
+            sizes[second] -= 1
+    windows = [sized_window(rng, size - 16) for size in sizes]
+    windows.append(sized_window(rng, rng.randrange(17)))
+    for number in range(dropped):
+        windows.append([0] * 16 if number % 2 == 0 else sized_window(rng, 16))
+    return windows
+
+
+def random_writebacks(scenario, rng, count):
+    for _ in range(count):
+        scenario.writeback(random_window(rng, zero=0.3, nonzero=False))
+
+
+def case_prefix_runs(prefix_pair=False):
+    case = Case("prefix_runs", 1701, prefix_pair=prefix_pair)
+    scenario, rng = case.scenario, case.rng
+    model = scenario.model
+    host = Host(case)
+    dict_a = [(ZERO, 0), (SIGNED4, 0), (HIGH4, 0)]
+    dict_b = [(ZERO, 0), (UNSIGNED4, 0), (CONSTANT, 0x40)]
+    host.set_layer(step_term(1, 0, 3), step_term(1, 1, 1), 0)
+    load_tables(host, rng, 32, 16, [(0, 512)])
+    load_buffer(host, 0, [random_window(rng) for _ in range(33)], dict_a)
+    load_buffer(host, 1, [random_window(rng) for _ in range(34)], dict_b)
+    scenario.wait_idle()
+
+    # PASSES THAT END ON AN EVEN AND ON AN ODD WINDOW
+    # After a pass of odd W the held word is window W, which differs from window 0, so a pass that takes its
+    # window 0 from the held word reads back wrong. A's row 16 holds window 32 alone.
+    for buffer, windows, passes in ((0, 1, 5), (1, 2, 3), (0, 3, 4), (1, 4, 3), (0, 7, 3), (1, 8, 2), (0, 33, 2),
+                                    (1, 34, 1), (1, 1, 1), (0, 32, 2), (1, 33, 3)):
+        host.run(buffer, windows, passes, rng.randrange(513 - windows * passes))
+    scenario.wait_idle()
+
+    # BACK-TO-BACK RUNS ON ALTERNATING BUFFERS
+    for buffer, windows, passes in ((0, 5, 2), (1, 5, 2), (0, 6, 1), (1, 1, 3), (0, 1, 1), (1, 9, 2), (0, 2, 2),
+                                    (1, 3, 1), (0, 4, 3), (1, 1, 2)):
+        host.run(buffer, windows, passes, rng.randrange(513 - windows * passes))
+    scenario.wait_idle()
+
+    # CREDIT STALLS BETWEEN THE TWO WINDOWS OF A ROW
+    # The stalls stop the launches at windows of either parity, so an odd window waits with its word held.
+    first = len(scenario.op_events)
+    host.run(0, 33, 3, 0)
+    host.run(1, 34, 2, 200)
+    host.run(0, 7, 4, 300)
+    ops = scenario.op_events[first:]
+    for number, cycles in ((4, 40), (9, 13), (17, 6), (40, 25), (75, 3)):
+        case.credit_after(ops[number], CREDIT_HOLD, cycles=cycles)
+    case.credit_after(ops[90], CREDIT_RANDOM, percent=35)
+    case.credit_after(ops[200], CREDIT_AT_ONCE)
+    scenario.wait_idle()
+
+    # RUNS RIGHT AFTER THEIR BUFFER'S OUTPUT CLOSES
+    # The OPEN_OUTPUT of the other buffer waits until the output closes, so the run behind it reads the last
+    # row as soon as it has been flushed.
+    host.open_output(1, 7)
+    random_writebacks(scenario, rng, 7)
+    for buffer, count, runs in ((0, 5, ((7, 3), (1, 2))), (1, 3, ((5, 2), (4, 1))), (0, 1, ((3, 3),)),
+                                (1, 2, ((1, 4),)), (0, 9, ((2, 2),))):
+        host.open_output(buffer, count)
+        for windows, passes in runs:
+            host.run(1 - buffer, windows, passes, rng.randrange(513 - windows * passes))
+        random_writebacks(scenario, rng, count)
+    host.open_output(1, 1)
+    host.run(0, 9, 2, 40)
+    host.run(0, 8, 1, 80)
+    random_writebacks(scenario, rng, 1)
+    scenario.wait_idle()
+    host.run(1, 1, 3, 7)
+    host.read_prefix(0, 0, 6)
+    host.read_prefix(1, 0, 2)
+    if model.buffers[0].prefix[5] is None or model.buffers[1].prefix[1] is None:
+        raise ModelError("the rows after the last outputs must hold earlier data")
+    scenario.wait_idle()
+    host.read_status()
+    return case
+
+
+def case_prefix_flush(prefix_pair=False):
+    case = Case("prefix_flush", 1801, drain=90, prefix_pair=prefix_pair)
+    scenario, rng = case.scenario, case.rng
+    model = scenario.model
+    host = Host(case)
+    host.set_layer(step_term(1, 0, 3), step_term(0, 0, 0), 0)
+    rows = random_index_rows(rng, 64, range(16), range(8))
+    host.write_base(0, [random_base_beat(rng) for _ in range(16)])
+    host.write_delta(0, [random_delta_beat(rng) for _ in range(8)])
+    host.write_index(0, rows + rows[-1:] * (512 - len(rows)))
+    host.set_dict(0, SIZED_DICT)
+    host.set_dict(1, SIZED_DICT)
+    for buffer in range(2):
+        host.write_prefix(buffer, 0, [rng.getrandbits(64) for _ in range(256)])
+    scenario.wait_idle()
+
+    # OUTPUTS READ AS SOON AS THEY CLOSE
+    # Each output is closed by the other buffer's OPEN_OUTPUT, which waits for it. The reads behind that packet
+    # take the last row and the one after it at once, while the other buffer takes its writebacks.
+    counts = [1, 3, 5, 2, 9, 7, 4, 11]
+    host.open_output(0, counts[0])
+    random_writebacks(scenario, rng, counts[0])
+    for number, count in enumerate(counts[1:]):
+        buffer = (number + 1) % 2
+        closed = 1 - buffer
+        host.open_output(buffer, count)
+        host.read_prefix(closed, 0, counts[number] // 2 + 1)
+        if lines_used(scenario):
+            host.read_lines(closed, 0, lines_used(scenario))
+        random_writebacks(scenario, rng, count)
+    scenario.wait_idle()
+    host.read_status()
+
+    # READS OF THE OPEN BUFFER WHILE AN EVEN WORD IS HELD
+    # Window 4 is held when the packets behind the writebacks arrive, and window 5 waits for the run behind
+    # them, so B is still open when they take effect: its reads are rejected and A's are answered. The NoC
+    # holds off A's long response meanwhile.
+    host.write_lines(0, 0, [rng.getrandbits(128) for _ in range(24)])
+    host.open_output(1, 7)
+    random_writebacks(scenario, rng, 5)
+    host.read_lines(0, 0, 24, hold_after=3, hold_cycles=60, hold_ends=True)
+    host.read_prefix(1, 2, 1)
+    host.read_lines(1, 0, 1)
+    host.read_prefix(0, 0, 3)
+    host.run(0, 4, 1, 0)
+    scenario.writeback(random_window(rng, nonzero=False), gated=True)
+    scenario.writeback(random_window(rng, nonzero=False))
+    host.open_output(0, 1)
+    host.read_prefix(1, 0, 5)
+    host.read_lines(1, 0, lines_used(scenario))
+    random_writebacks(scenario, rng, 1)
+    scenario.wait_idle()
+    host.read_status(clear=True)
+    host.read_status()
+
+    # NOC RESET WHILE AN EVEN WORD IS HELD
+    # The output keeps window 6 across the reset, pairs it with window 7 and flushes window 8.
+    host.open_output(1, 9)
+    held = [scenario.writeback(random_window(rng, nonzero=False)) for _ in range(7)]
+    scenario.noc_reset(wb_mark=held[-1])
+    host.read_status()
+    host.run(0, 2, 2, 0)
+    scenario.writeback(random_window(rng, nonzero=False), gated=True)
+    scenario.writeback(random_window(rng, nonzero=False))
+    scenario.wait_idle()
+    host.read_status()
+    host.read_prefix(1, 0, 6)
+    host.read_lines(1, 0, lines_used(scenario))
+    host.run(1, 9, 2, 100)
+    scenario.wait_idle()
+
+    # OVERFLOWS OF THE LINE STORE
+    # Counts of windows opened and stored: 258 and 257 with window 0 empty and every window up to 256 full; 512
+    # and 511 with windows of about 16 nibbles; 320 and 301 and 385 and 383 with empty windows among the dropped
+    # ones, which would fit; 301 and 300, whose row 150 keeps its earlier contents. Each output is closed by the
+    # next one's OPEN_OUTPUT, and its rows are read at once.
+    overflows = [
+        (0, [[0] * 16] + [sized_window(rng, 16) for _ in range(257)], 257),
+        (1, sized_windows(rng, 511, 0), 511),
+        (0, sized_windows(rng, 301, 18), 301),
+        (1, sized_windows(rng, 300, 0), 300),
+        (0, sized_windows(rng, 383, 1), 383),
+    ]
+    for buffer in range(2):
+        host.write_prefix(buffer, 0, [rng.getrandbits(64) for _ in range(256)])
+    scenario.wait_idle()
+    for number, (buffer, windows, stored) in enumerate(overflows):
+        host.open_output(buffer, len(windows))
+        if number:
+            if not model.overflow or model.last_stored != overflows[number - 1][2]:
+                raise ModelError(f"overflow {number - 1} stores {model.last_stored} windows")
+            host.read_prefix(1 - buffer, 0, 256)
+            host.read_lines(1 - buffer, 248, 8)
+        for values in windows:
+            scenario.writeback(values)
+    scenario.wait_idle()
+    host.read_prefix(0, 0, 256)
+    host.read_status(clear=True)
+    host.read_status()
+    if model.last_stored != overflows[-1][2]:
+        raise ModelError(f"the last overflow stores {model.last_stored} windows")
+    host.run(0, 383, 1, 0)
+    host.run(1, 300, 1, 200)
+    scenario.wait_idle()
+    host.read_status()
+    return case
+
+
+def case_prefix_reset(name, prefix_pair):
+    case = Case(name, 1901, prefix_pair=prefix_pair)
+    scenario, rng = case.scenario, case.rng
+    host = Host(case)
+    layer = (step_term(1, 0, 3), step_term(0, 0, 0), 0)
+    host.set_layer(*layer)
+    load_tables(host, rng, 16, 8, [(0, 64)])
+    for buffer in range(2):
+        host.set_dict(buffer, SIZED_DICT)
+        host.write_prefix(buffer, 0, [rng.getrandbits(64) for _ in range(160)])
+    scenario.wait_idle()
+
+    # CORE RESET WHILE WINDOW 4 IS HELD
+    # The output waits for its sixth writeback when the reset falls, three cycles after the fifth. With the cut,
+    # window 4's word is lost and row 2 keeps what it held; the 1.2 GHz levels have written it with zeros above.
+    # The run decodes windows 4 and 5 from that row.
+    host.open_output(1, 9)
+    marks = [scenario.writeback(random_window(rng)) for _ in range(5)]
+    scenario.core_reset(wb_mark=marks[-1])
+    host.read_status()
+    host.read_prefix(1, 0, 4)
+    host.set_layer(*layer)
+    for buffer in range(2):
+        host.set_dict(buffer, SIZED_DICT)
+    host.write_lines(1, 0, [rng.getrandbits(128) for _ in range(8)])
+    host.run(1, 6, 2, 0)
+    host.open_output(1, 3)
+    scenario.writeback(random_window(rng), gated=True)
+    random_writebacks(scenario, rng, 2)
+    scenario.wait_idle()
+    host.read_prefix(1, 0, 4)
+
+    # CORE RESET AFTER AN OVERFLOW AT AN ODD COUNT
+    # Window 257 does not fit and is dropped, and the output waits for more when the reset falls. Row 128
+    # holds window 256 alone, or its earlier contents with the cut.
+    host.open_output(0, 300)
+    windows = [[0] * 16] + [sized_window(rng, 16) for _ in range(257)]
+    marks = [scenario.writeback(values) for values in windows]
+    scenario.core_reset(wb_mark=marks[-1])
+    host.read_status()
+    host.read_prefix(0, 124, 8)
+    host.set_layer(*layer)
+    host.set_dict(1, SIZED_DICT)
+    host.run(1, 3, 2, 10)
+
+    # CORE RESET WITH NO WORD HELD
+    host.open_output(1, 20)
+    scenario.writeback(random_window(rng), gated=True)
+    marks = [scenario.writeback(random_window(rng)) for _ in range(5)]
+    scenario.core_reset(wb_mark=marks[-1])
+    host.read_status()
+    host.read_prefix(1, 0, 5)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "random1": lambda prefix_pair=False: case_random("random1", 201, prefix_pair),
@@ -1430,6 +1685,16 @@ CASES = {
     "latency": case_latency,
     "xcheck": case_xcheck,
     "prefix_last": case_prefix_last,
+    "prefix_runs": case_prefix_runs,
+    "prefix_flush": case_prefix_flush,
+}
+
+# A core reset that cuts a held prefix write leaves the row as each grade has written it, so the reset case has a
+# file for each grade, which runs only on that grade's RTL. Every other case must come out the same from the
+# models of both grades.
+GRADE_CASES = {
+    "prefix_reset_1200": lambda: case_prefix_reset("prefix_reset_1200", False),
+    "prefix_reset_1333": lambda: case_prefix_reset("prefix_reset_1333", True),
 }
 
 
@@ -1537,11 +1802,11 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     parser.add_argument("--explain", action="store_true", help="list each record with what it stands for")
     args = parser.parse_args()
-    names = args.names or list(CASES)
+    names = args.names or list(CASES) + list(GRADE_CASES)
     stale = []
     split = []
     for name in names:
-        case = CASES[name]()
+        case = CASES[name]() if name in CASES else GRADE_CASES[name]()
         records = encode(case)
         text = render(records)
         path = CASES_DIR / f"{name}.hex"
@@ -1550,7 +1815,7 @@ def main():
                 print(f"{name} {number:5d} {kind:11s} {note}")
             continue
         # same expectation from the prefix write of either grade
-        if render(encode(CASES[name](prefix_pair=True))) != text:
+        if name in CASES and render(encode(CASES[name](prefix_pair=True))) != text:
             split.append(name)
         if args.check:
             if not path.exists() or path.read_text() != text:
