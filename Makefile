@@ -491,38 +491,71 @@ $(TEST_DIR)/drain_room.log: $(VERIF_DIR)/room_over/Vcbuf_tb $(VERIF_DIR)/room_un
 	echo "reset_drain fails with the drain room one entry over and one under" > $@
 
 # LAST PREFIX WORD
-# prefix_last must fail on copies of the compressor that write an even window's row only with the odd
-# window after it, or write the lone row with the previous even word above it. Either spoils only the
-# row of an output whose last stored window is even, so every drain beat that fails must be such a row,
-# with bits 127:32 zero.
-PREFIX_FAULTS = pair upper
-PREFIX_SOURCES = $(filter-out rtl/cbuf_compress.sv,$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv
+# The prefix cases must fail on copies of the compressor or the decompressor that break the grade's
+# prefix write or read, each copy on the cases listed for it. On a copy that spoils the row of an
+# output whose last stored window is even, every drain beat of prefix_last that fails must be such a
+# row, with bits 127:32 zero. held and lone give the compressor the other grade's write, which only
+# the grade's reset case can tell apart.
+PREFIX_FAULTS_1200 = pair upper held
+PREFIX_FAULTS_1333 = noflush stale dropped lone half restart
+PREFIX_FAULTS = $(PREFIX_FAULTS_$(GRADE))
+PREFIX_READ_FAULTS = half restart
+PREFIX_LONE_FAULTS = pair upper noflush stale dropped
+PREFIX_CATCH_pair = prefix_last prefix_runs prefix_flush prefix_reset_1200
+PREFIX_CATCH_upper = prefix_last prefix_runs prefix_flush prefix_reset_1200
+PREFIX_CATCH_held = prefix_reset_1200
+PREFIX_CATCH_noflush = prefix_last prefix_runs prefix_flush prefix_reset_1333
+PREFIX_CATCH_stale = prefix_last prefix_runs prefix_flush prefix_reset_1333
+PREFIX_CATCH_dropped = prefix_last prefix_flush
+PREFIX_CATCH_lone = prefix_reset_1333
+PREFIX_CATCH_half = prefix_last prefix_runs prefix_flush prefix_reset_1333
+PREFIX_CATCH_restart = prefix_runs prefix_flush prefix_reset_1333
+PREFIX_FAULT_DIR = $(TEST_DIR)/prefix_faults
 LONE_ROW = '^  expected 0\{24\}[0-9a-f]\{8\}$$'
 
-$(foreach fault,$(PREFIX_FAULTS),\
-  $(eval $(call bench_build,prefix_$(fault),cbuf_tb,$(PREFIX_SOURCES) $(VERIF_DIR)/prefix_$(fault)/cbuf_compress.sv)))
+# $(call prefix_file,FAULT): the RTL file that the fault edits
+prefix_file = $(if $(filter $(1),$(PREFIX_READ_FAULTS)),cbuf_decompress.sv,cbuf_compress.sv)
 
-$(BENCH_STAMPS)/bench_prefix_pair.sha: $(VERIF_DIR)/prefix_pair/cbuf_compress.sv
-$(BENCH_STAMPS)/bench_prefix_upper.sha: $(VERIF_DIR)/prefix_upper/cbuf_compress.sv
+$(foreach fault,$(PREFIX_FAULTS),$(eval $(call bench_build,prefix_$(fault),cbuf_tb,$(filter-out \
+  rtl/$(call prefix_file,$(fault)),$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv \
+  $(VERIF_DIR)/prefix_$(fault)/$(call prefix_file,$(fault)))))
+
+$(foreach fault,$(PREFIX_FAULTS),$(eval \
+  $(BENCH_STAMPS)/bench_prefix_$(fault).sha: $(VERIF_DIR)/prefix_$(fault)/$(call prefix_file,$(fault))))
 
 $(VERIF_DIR)/prefix_%/cbuf_compress.sv: rtl/cbuf_compress.sv tests/cases/prefix_last_word.py
 	python3 tests/cases/prefix_last_word.py --rtl $< --fault $* --out $@
 
-$(TEST_DIR)/prefix_last_word.log: $(foreach fault,$(PREFIX_FAULTS),$(VERIF_DIR)/prefix_$(fault)/Vcbuf_tb) \
-  tests/cases/prefix_last.hex
-	@mkdir -p $(TEST_DIR)
-	for fault in $(PREFIX_FAULTS); do \
-	  $(VERIF_DIR)/prefix_$$fault/Vcbuf_tb +test=prefix_last +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/prefix_$$fault.log 2>&1 || true; \
-	  tail -n 8 $(TEST_DIR)/prefix_$$fault.log | grep -qx 'BENCH FAIL' \
-	    || { tail -20 $(TEST_DIR)/prefix_$$fault.log; echo "prefix_last does not fail the $$fault copy"; exit 1; } >&2; \
-	  rows=$(TEST_DIR)/prefix_$$fault.rows; \
-	  { grep -A1 '^[0-9.]* ns: drain beat (record' $(TEST_DIR)/prefix_$$fault.log || true; } | grep '^  expected' > $$rows || true; \
-	  grep -q $(LONE_ROW) $$rows && ! grep -qv $(LONE_ROW) $$rows \
-	    || { grep -A2 'drain beat (record' $(TEST_DIR)/prefix_$$fault.log | head -20; \
-	      echo "prefix_last fails the $$fault copy on no lone even row, or on other drain beats"; exit 1; } >&2; \
-	  echo "prefix_last fails the $$fault copy: $$(wc -l < $$rows) lone even rows read back wrong"; \
-	done > $@.new
-	echo "prefix_last fails with the prefix row written only in pairs and with a stale upper half" >> $@.new
+$(VERIF_DIR)/prefix_%/cbuf_decompress.sv: rtl/cbuf_decompress.sv tests/cases/prefix_last_word.py
+	python3 tests/cases/prefix_last_word.py --rtl $< --fault $* --out $@
+
+# $(call prefix_fault_run,FAULT)
+define prefix_fault_run
+$(PREFIX_FAULT_DIR)/$(1).log: $(VERIF_DIR)/prefix_$(1)/Vcbuf_tb $(foreach case,$(PREFIX_CATCH_$(1)),tests/cases/$(case).hex)
+	@mkdir -p $(PREFIX_FAULT_DIR)
+	for case in $(PREFIX_CATCH_$(1)); do log=$(PREFIX_FAULT_DIR)/$(1)_$$$$case.log; \
+	  $$< +test=$$$$case +period_ns=$(BENCH_PERIOD_NS) > $$$$log 2>&1 || true; \
+	  tail -n 8 $$$$log | grep -qx 'BENCH FAIL' \
+	    || { tail -20 $$$$log; echo "$$$$case does not fail the $(1) copy"; exit 1; } >&2; \
+	  echo "$$$$case fails the $(1) copy: $$$$(sed -n 's/.* \([0-9]*\) checks failed$$$$/\1/p' $$$$log) checks failed"; \
+	done > $$@.new
+	@if [ -n "$(filter $(1),$(PREFIX_LONE_FAULTS))" ]; then rows=$(PREFIX_FAULT_DIR)/$(1).rows; \
+	  { grep -A1 '^[0-9.]* ns: drain beat (record' $(PREFIX_FAULT_DIR)/$(1)_prefix_last.log || true; } \
+	    | grep '^  expected' > $$$$rows || true; \
+	  grep -q $$(LONE_ROW) $$$$rows && ! grep -qv $$(LONE_ROW) $$$$rows \
+	    || { { grep -A2 'drain beat (record' $(PREFIX_FAULT_DIR)/$(1)_prefix_last.log || true; } | head -20; \
+	      echo "prefix_last fails the $(1) copy on no lone even row, or on other drain beats"; exit 1; } >&2; \
+	  echo "prefix_last reads $$$$(wc -l < $$$$rows) lone even rows wrong on the $(1) copy" >> $$@.new; fi
+	mv $$@.new $$@
+endef
+
+$(foreach fault,$(PREFIX_FAULTS),$(eval $(call prefix_fault_run,$(fault))))
+
+PREFIX_FAULT_LOGS = $(foreach fault,$(PREFIX_FAULTS),$(PREFIX_FAULT_DIR)/$(fault).log)
+
+$(TEST_DIR)/prefix_last_word.log: $(PREFIX_FAULT_LOGS)
+	cat $(PREFIX_FAULT_LOGS) > $@.new
+	echo "the prefix cases fail on every copy of the $(GRADE) grade's prefix path: $(PREFIX_FAULTS)" >> $@.new
 	mv $@.new $@
 
 # MACRO CLOCK GATE
@@ -562,7 +595,7 @@ $(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
 BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
   gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(SHARED_EDGE_RUNS) \
-  $(BENCH_DIR)/credit_grid.txt
+  $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS)
 
 $(BENCH_RUNS): $(DESIGN_FILE)
 
