@@ -904,7 +904,7 @@ CI_LEVEL = ci-flow equivalence checks check-faults scan-shift $(LEVEL_CI_CHECKS)
 PERIOD_LEVELS = cbuf_1200 cbuf_1333
 CI_LOGS = build/ci
 
-.PHONY: ci-level ci-levels ci-periods signoff-early signoff-bench
+.PHONY: ci-level ci-levels ci-periods signoff-early signoff-grade
 
 ci: $(CI_SHARED)
 	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level bench-builds || exit 1; done
@@ -930,20 +930,22 @@ include flow/backend.mk
 include handoff.mk
 
 # SIGN-OFF IN CI
-# The sign-off command's function checks on the sources, once, its bench again at each other core
-# period, then each level's lock check and its early checks of the constraints and taps on its
-# placed DEF. Each run empties its own folder.
+# The sign-off command's function checks on the sources, once for each other core period too, since
+# the period levels differ in their RTL (the 1.333 GHz grade's prefix cut), then each level's lock
+# check and its early checks of the constraints and taps on its placed DEF. Each run empties its own
+# folder.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
+SIGNOFF_GRADE_CHECKS = design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	for level in $(filter-out $(LEVEL),$(PERIOD_LEVELS)); do \
-	  $(MAKE) LEVEL=$$level signoff-bench || exit 1; done
+	  $(MAKE) LEVEL=$$level signoff-grade || exit 1; done
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-early || exit 1; done
 
-# The sign-off bench at another period, on the same RTL, whose mutants and coverage ran above.
-signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/bench_$(LEVEL)
+# The bench, mutants and coverage of the level's grade at its core period.
+signoff-grade:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GRADE_CHECKS) -j $(THREADS) --out build/signoff/ci_$(GRADE)
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock -j $(THREADS) --out build/signoff/lock_$(LEVEL)
