@@ -214,6 +214,10 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 # its macro's clock must rise once if the wrapper's ce or scan_en is high and not at all if
 # neither is, and a run fails without a line of 0 faults for each of the 18 macros.
 #
+# The prefix close check is bound into the compressor in the same way. It fails a run in which a
+# prefix write is set up in or after the cycle in which its output's closed is high, and a run
+# without its line of 0 faults fails.
+#
 # The benches are keyed to the grade's RTL and the core period, not to levels: each level runs
 # them at the core period of its design file, into build/bench/GRADE/PERIOD, so that levels of one
 # grade and period share their runs. The bench builds do not depend on the period and are shared
@@ -228,7 +232,7 @@ LAYOUT_TEST_DIR = $(REPORTS)/test
 LAYOUT_VERIF_DIR = $(BUILD)/verif
 BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv \
   tb/models/ICGx2_ASAP7_75t_L.sv
-BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv tb/cbuf_macro_clock_check.sv
+BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv tb/cbuf_macro_clock_check.sv tb/cbuf_prefix_close_check.sv
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/cbuf_tb_player.sv $(BENCH_CHECKS)
 BENCH_TAIL = grep -v -e '^macro clock check ' -e '^macro selects '
 
@@ -258,6 +262,11 @@ define macro_clock_checked
 	  | grep -v '$(MACRO_CLEAN)' | head -5 || true; echo "$@ shows faults of the macro clock check or lines of other memories"; exit 1; }
 endef
 
+define prefix_close_checked
+	@grep -q '^prefix close check cbuf\.u_compress: [0-9]* outputs closed, [0-9]* prefix writes, 0 faults$$' $@ \
+	  || { grep 'prefix close check' $@ | head -5; echo "$@ has no clean prefix close check"; exit 1; }
+endef
+
 # $(call bench_build,NAME,TOP,SOURCES,OPTIONS)
 define bench_build
 $(BENCH_STAMPS)/bench_$(1).sha: FORCE
@@ -280,6 +289,7 @@ $(TEST_DIR)/latency.log: $(VERIF_DIR)/latency/Vcbuf_latency_tb tests/cases/laten
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 # DEPTH BENCH
 # The issue buffer must hold at depth 2 under any credit pattern. With every credit back at
@@ -299,6 +309,7 @@ $(TEST_DIR)/depth$(1)_%.log: $(VERIF_DIR)/depth$(1)/Vcbuf_depth_tb tests/cases/%
 	$$(bench_passed)
 	$$(handshake_checked)
 	$$(macro_clock_checked)
+	$$(prefix_close_checked)
 endef
 
 $(eval $(call depth_run,2,free))
@@ -372,6 +383,7 @@ $(TEST_DIR)/jitter/$(1)_seed$(2).log: $(VERIF_DIR)/jitter/Vcbuf_tb tests/cases/$
 	$$(bench_passed)
 	$$(handshake_checked)
 	$$(macro_clock_checked)
+	$$(prefix_close_checked)
 endef
 
 $(foreach case,$(JITTER_CASES),$(foreach seed,$(JITTER_SEEDS),$(eval $(call jitter_run,$(case),$(seed)))))
@@ -382,6 +394,7 @@ $(TEST_DIR)/plain/%.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/%.hex
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 # Every seed must end in BENCH FAIL in at least one case. A run without a verdict fails the target.
 $(TEST_DIR)/naive_fifo.log: $(VERIF_DIR)/naive_fifo/Vcbuf_tb $(foreach case,$(NAIVE_CASES),tests/cases/$(case).hex)
@@ -553,6 +566,30 @@ $(foreach fault,$(PREFIX_FAULTS),$(eval $(call prefix_fault_run,$(fault))))
 
 PREFIX_FAULT_LOGS = $(foreach fault,$(PREFIX_FAULTS),$(PREFIX_FAULT_DIR)/$(fault).log)
 
+# PREFIX CLOSE
+# The prefix close check must fail on a copy of the 1.333 GHz grade's compressor whose flush is set
+# up two cycles late, as closed rises. The port checks of prefix_flush pass on it, since the first
+# read of a flushed row comes about ten cycles after the write.
+PREFIX_CLOSE_RUNS_1333 = $(TEST_DIR)/prefix_close.log
+PREFIX_CLOSE_RUNS = $(PREFIX_CLOSE_RUNS_$(GRADE))
+
+ifneq ($(PREFIX_CLOSE_RUNS),)
+$(eval $(call bench_build,prefix_late,cbuf_tb,$(filter-out rtl/cbuf_compress.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+  tb/cbuf_tb_player.sv $(BENCH_CHECKS) $(VERIF_DIR)/prefix_late/cbuf_compress.sv))
+endif
+
+$(BENCH_STAMPS)/bench_prefix_late.sha: $(VERIF_DIR)/prefix_late/cbuf_compress.sv
+
+$(TEST_DIR)/prefix_close.log: $(VERIF_DIR)/prefix_late/Vcbuf_tb tests/cases/prefix_flush.hex
+	@mkdir -p $(TEST_DIR)
+	$< +test=prefix_flush +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+100000 > $@.new 2>&1 || true
+	@grep -q '^prefix close check cbuf\.u_compress: .*, [1-9][0-9]* faults$$' $@.new \
+	  || { tail -20 $@.new; echo "the prefix close check misses the late flush"; exit 1; }
+	echo "the prefix close check fails the late flush: $$(grep -c 'after the output closed' $@.new) writes after a" \
+	  "close; the port checks end in $$($(BENCH_TAIL) $@.new | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' \
+	  || echo 'no verdict')" >> $@.new
+	mv $@.new $@
+
 $(TEST_DIR)/prefix_last_word.log: $(PREFIX_FAULT_LOGS)
 	cat $(PREFIX_FAULT_LOGS) > $@.new
 	echo "the prefix cases fail on every copy of the $(GRADE) grade's prefix path: $(PREFIX_FAULTS)" >> $@.new
@@ -595,7 +632,7 @@ $(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
 BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
   gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(SHARED_EDGE_RUNS) \
-  $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS)
+  $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS) $(TEST_DIR)/prefix_close.log
 
 $(BENCH_RUNS): $(DESIGN_FILE)
 
@@ -607,12 +644,13 @@ bench-builds: $(filter-out $(foreach depth,3 4 5 8,$(VERIF_DIR)/depth$(depth)/%)
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
-  $(TEST_DIR)/prefix_last_word.log $(SHARED_EDGE_RUNS)
+  $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS)
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' -e '^shared edges' \
 	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log \
-	    %prefix_last_word.log %shared_edge_late.log,$^)
+	    %prefix_last_word.log %prefix_close.log %shared_edge_late.log,$^)
 	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
-	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(TEST_DIR)/shared_edge_late.log
+	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) \
+	  $(TEST_DIR)/shared_edge_late.log
 
 # MACRO SELECTS
 # Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,
@@ -630,6 +668,7 @@ $(TEST_DIR)/macro_selects.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/workload.
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 $(BENCH_DIR)/macro_selects.txt: $(TEST_DIR)/macro_selects.log
 	awk -v memories='$(MACRO_MEMORIES)' -v period=$(BENCH_PERIOD_NS) \
@@ -676,6 +715,7 @@ $(TEST_DIR)/xcheck.log: $(BENCH_DIR)/stamps/xcheck.sha
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 $(TEST_DIR)/cases.log: model/cbuf_model.py model/gen_cases.py $(wildcard tests/cases/*.hex)
 	@mkdir -p $(TEST_DIR)

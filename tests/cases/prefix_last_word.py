@@ -60,6 +60,9 @@ FAULTS = {
     "dropped": ("cbuf_compress.sv", "no flush once an overflow has dropped a window", [
         (FLUSH, "assign prefix_flush = close_count == 3'd3 && stored_windows[0] && !dropping;"),
     ]),
+    "late": ("cbuf_compress.sv", "held even word flushed two cycles late, as closed rises", [
+        (FLUSH, "assign prefix_flush = close_count == 3'd1 && stored_windows[0];"),
+    ]),
     "lone": ("cbuf_compress.sv", "lone even row written at once, as without the cut", [
         ("if (cbuf_grade::PREFIX_PAIR) begin : g_pair", "if (1'b0) begin : g_pair"),
     ]),
