@@ -709,6 +709,48 @@ Nothing in the block can see a row while its write is held:
   reset but nothing refers to them, and a host loads the buffers again
   (interface, Resets), so this is not visible in defined use.
 
+The reference model takes the cut as an option. Every case is generated
+with both grades' prefix writes, and the generator's check fails a case
+whose expectation differs between them. Only a core reset that cuts a held
+word tells the grades apart, so that case has a file for each grade and
+runs only on its own grade's RTL. The own cases of the cut run on both
+grades, plain and with the jittered synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - reaches
+   * - ``prefix_runs``
+     - passes of odd and even ``W`` from 1 to 34 and up to five passes,
+       back-to-back runs on alternating buffers, credit stalls that keep an
+       odd window waiting with its word held, and runs that start as soon
+       as their buffer's output closes
+   * - ``prefix_flush``
+     - odd and even outputs read as soon as they close, reads of the open
+       buffer rejected while a word is held, a NoC reset while a word is
+       held, and overflows of the line store that store 257 of 258, 511 of
+       512, 301 of 320 and 383 of 385 windows, and 300 of 301 with no flush
+   * - ``prefix_reset_1200``, ``prefix_reset_1333``
+     - core resets while window 4 or window 256 is held, and one with no
+       word held, each followed by reads and a run of the rows
+
+Each grade's own benches must also fail on copies of the compressor or the
+decompressor with one fault in the prefix path. In the 1.333 GHz grade the
+compressor copies never flush, flush with the last accepted word above,
+skip the flush after an overflow, or write the lone row at once, and the
+decompressor copies take the held word from bits 31:0 or count the window
+parity over the whole run. In the 1.2 GHz levels the compressor copies
+write an even row only with its odd partner, write the lone row with the
+previous even word above, or hold the word as the cut does. No port can
+see a flush that lands as ``closed`` rises, because the first read of a
+flushed row comes about ten cycles after its write. A bench check bound
+into the compressor therefore fails a run in which a prefix write is set
+up once ``closed`` is high, and it is seen to fail on a copy that flushes
+two cycles late. The sign-off command's mutants and coverage run on the RTL
+of each grade.
+
 Launch rule and credit loop
 ---------------------------
 
@@ -1355,14 +1397,15 @@ design file, so that the 1.2 GHz levels keep their netlists.
 Benches at both periods
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The benches are keyed to core periods, not to levels. Every bench runs at
-0.750 ns and at 0.833 ns: the sign-off bench (through each level's design
-file), the latency bench, the depth benches and the credit grid, the
-jittered synchronizers on every case with three seeds, the reset cases with
-seeds 1 to 40 (246 runs), and the shared-edge bench below. Each period's
-runs go to ``build/bench/PERIOD``, through one level of that period; the
-bench builds do not depend on the period and are shared. The RTL is one
-configuration at both periods, so mutants and coverage run once.
+The benches are keyed to the grade's RTL and the core period, not to
+levels. Every bench runs at 0.750 ns and at 0.833 ns: the sign-off bench
+(through each level's design file), the latency bench, the depth benches
+and the credit grid, the jittered synchronizers on every case with three
+seeds, the reset cases with seeds 1 to 40 (246 runs), and the shared-edge
+bench below. Each period's runs go to ``build/bench/GRADE/PERIOD``, through
+one level of that period, and the bench builds, which do not depend on the
+period, to ``build/verif/GRADE``. From release 4.1 the grades differ in
+their RTL (the prefix cut), so mutants and coverage run for each.
 
 Both clocks start low at time 0 in every bench, and ``noc_clk`` toggles
 every 0.625 ns. At 0.750 ns their rising edges meet at 1.875 ns and every
