@@ -723,7 +723,7 @@ grades, plain and with the jittered synchronizers:
    * - case
      - reaches
    * - ``prefix_runs``
-     - passes of odd and even ``W`` from 1 to 34 and up to five passes,
+     - passes of odd and even ``W`` from 1 to 34 and up to 40 passes,
        back-to-back runs on alternating buffers, credit stalls that keep an
        odd window waiting with its word held, and runs that start as soon
        as their buffer's output closes

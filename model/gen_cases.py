@@ -1452,9 +1452,10 @@ def case_prefix_runs(prefix_pair=False):
 
     # PASSES THAT END ON AN EVEN AND ON AN ODD WINDOW
     # After a pass of odd W the held word is window W, which differs from window 0, so a pass that takes its
-    # window 0 from the held word reads back wrong. A's row 16 holds window 32 alone.
+    # window 0 from the held word reads back wrong. A's row 16 holds window 32 alone. The runs of 37 and 40
+    # passes set bit 5 of the pass count, which no sign-off case does.
     for buffer, windows, passes in ((0, 1, 5), (1, 2, 3), (0, 3, 4), (1, 4, 3), (0, 7, 3), (1, 8, 2), (0, 33, 2),
-                                    (1, 34, 1), (1, 1, 1), (0, 32, 2), (1, 33, 3)):
+                                    (1, 34, 1), (1, 1, 1), (0, 32, 2), (1, 33, 3), (0, 3, 37), (1, 2, 40)):
         host.run(buffer, windows, passes, rng.randrange(513 - windows * passes))
     scenario.wait_idle()
 
