@@ -566,6 +566,11 @@ $(foreach fault,$(PREFIX_FAULTS),$(eval $(call prefix_fault_run,$(fault))))
 
 PREFIX_FAULT_LOGS = $(foreach fault,$(PREFIX_FAULTS),$(PREFIX_FAULT_DIR)/$(fault).log)
 
+$(TEST_DIR)/prefix_last_word.log: $(PREFIX_FAULT_LOGS)
+	cat $(PREFIX_FAULT_LOGS) > $@.new
+	echo "the prefix cases fail on every copy of the $(GRADE) grade's prefix path: $(PREFIX_FAULTS)" >> $@.new
+	mv $@.new $@
+
 # PREFIX CLOSE
 # The prefix close check must fail on a copy of the 1.333 GHz grade's compressor whose flush is set
 # up two cycles late, as closed rises. The port checks of prefix_flush pass on it, since the first
@@ -588,11 +593,6 @@ $(TEST_DIR)/prefix_close.log: $(VERIF_DIR)/prefix_late/Vcbuf_tb tests/cases/pref
 	echo "the prefix close check fails the late flush: $$(grep -c 'after the output closed' $@.new) writes after a" \
 	  "close; the port checks end in $$($(BENCH_TAIL) $@.new | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' \
 	  || echo 'no verdict')" >> $@.new
-	mv $@.new $@
-
-$(TEST_DIR)/prefix_last_word.log: $(PREFIX_FAULT_LOGS)
-	cat $(PREFIX_FAULT_LOGS) > $@.new
-	echo "the prefix cases fail on every copy of the $(GRADE) grade's prefix path: $(PREFIX_FAULTS)" >> $@.new
 	mv $@.new $@
 
 # MACRO CLOCK GATE
