@@ -214,6 +214,10 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 # its macro's clock must rise once if the wrapper's ce or scan_en is high and not at all if
 # neither is, and a run fails without a line of 0 faults for each of the 18 macros.
 #
+# The prefix close check is bound into the compressor in the same way. It fails a run in which a
+# prefix write is set up in or after the cycle in which its output's closed is high, and a run
+# without its line of 0 faults fails.
+#
 # The benches are keyed to the grade's RTL and the core period, not to levels: each level runs
 # them at the core period of its design file, into build/bench/GRADE/PERIOD, so that levels of one
 # grade and period share their runs. The bench builds do not depend on the period and are shared
@@ -228,7 +232,7 @@ LAYOUT_TEST_DIR = $(REPORTS)/test
 LAYOUT_VERIF_DIR = $(BUILD)/verif
 BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x21.sv \
   tb/models/ICGx2_ASAP7_75t_L.sv
-BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv tb/cbuf_macro_clock_check.sv
+BENCH_CHECKS = tb/cbuf_fifo_reset_check.sv tb/cbuf_macro_clock_check.sv tb/cbuf_prefix_close_check.sv
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tb/cbuf_tb_player.sv $(BENCH_CHECKS)
 BENCH_TAIL = grep -v -e '^macro clock check ' -e '^macro selects '
 
@@ -258,6 +262,11 @@ define macro_clock_checked
 	  | grep -v '$(MACRO_CLEAN)' | head -5 || true; echo "$@ shows faults of the macro clock check or lines of other memories"; exit 1; }
 endef
 
+define prefix_close_checked
+	@grep -q '^prefix close check cbuf\.u_compress: [0-9]* outputs closed, [0-9]* prefix writes, 0 faults$$' $@ \
+	  || { grep 'prefix close check' $@ | head -5; echo "$@ has no clean prefix close check"; exit 1; }
+endef
+
 # $(call bench_build,NAME,TOP,SOURCES,OPTIONS)
 define bench_build
 $(BENCH_STAMPS)/bench_$(1).sha: FORCE
@@ -280,6 +289,7 @@ $(TEST_DIR)/latency.log: $(VERIF_DIR)/latency/Vcbuf_latency_tb tests/cases/laten
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 # DEPTH BENCH
 # The issue buffer must hold at depth 2 under any credit pattern. With every credit back at
@@ -299,6 +309,7 @@ $(TEST_DIR)/depth$(1)_%.log: $(VERIF_DIR)/depth$(1)/Vcbuf_depth_tb tests/cases/%
 	$$(bench_passed)
 	$$(handshake_checked)
 	$$(macro_clock_checked)
+	$$(prefix_close_checked)
 endef
 
 $(eval $(call depth_run,2,free))
@@ -334,10 +345,16 @@ $(BENCH_DIR)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$
 # of both domains as the handshake of a core reset ends, runs here as well, and so does
 # reset_twice, a second core reset while the fill FIFO still holds for the first. prefix_last, whose
 # outputs end on an even window through an odd count or an overflow at an odd window, is an own case
-# too. Every case also runs once on plain synchronizers, for the reset handshake check.
+# too, and so are the cases of the prefix cut. prefix_runs has passes that end on either parity,
+# credit stalls inside a row and runs right after their buffer's output closes. prefix_flush reads
+# odd outputs as they close, rejects reads while a word is held, keeps the word across a NoC reset
+# and overflows at odd counts. A core reset loses a held word in the 1.333 GHz grade, so
+# prefix_reset has a file for each grade and runs with its own. Every case also runs once on plain
+# synchronizers, for the reset handshake check.
 SIGNOFF_CASES = workload random1 random2 random3 layers overflow credits review commands reset_core reset_noc \
   reset_drain
-JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice prefix_last
+PREFIX_CASES = prefix_runs prefix_flush prefix_reset_$(GRADE)
+JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice prefix_last $(PREFIX_CASES)
 NAIVE_CASES = reset_core reset_noc reset_drain
 JITTER_SEEDS = 1 2 3
 JITTER_MODEL = tb/models/cbuf_sync_jitter.sv
@@ -366,6 +383,7 @@ $(TEST_DIR)/jitter/$(1)_seed$(2).log: $(VERIF_DIR)/jitter/Vcbuf_tb tests/cases/$
 	$$(bench_passed)
 	$$(handshake_checked)
 	$$(macro_clock_checked)
+	$$(prefix_close_checked)
 endef
 
 $(foreach case,$(JITTER_CASES),$(foreach seed,$(JITTER_SEEDS),$(eval $(call jitter_run,$(case),$(seed)))))
@@ -376,6 +394,7 @@ $(TEST_DIR)/plain/%.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/%.hex
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 # Every seed must end in BENCH FAIL in at least one case. A run without a verdict fails the target.
 $(TEST_DIR)/naive_fifo.log: $(VERIF_DIR)/naive_fifo/Vcbuf_tb $(foreach case,$(NAIVE_CASES),tests/cases/$(case).hex)
@@ -485,38 +504,95 @@ $(TEST_DIR)/drain_room.log: $(VERIF_DIR)/room_over/Vcbuf_tb $(VERIF_DIR)/room_un
 	echo "reset_drain fails with the drain room one entry over and one under" > $@
 
 # LAST PREFIX WORD
-# prefix_last must fail on copies of the compressor that write an even window's row only with the odd
-# window after it, or write the lone row with the previous even word above it. Either spoils only the
-# row of an output whose last stored window is even, so every drain beat that fails must be such a row,
-# with bits 127:32 zero.
-PREFIX_FAULTS = pair upper
-PREFIX_SOURCES = $(filter-out rtl/cbuf_compress.sv,$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv
+# The prefix cases must fail on copies of the compressor or the decompressor that break the grade's
+# prefix write or read, each copy on the cases listed for it. On a copy that spoils the row of an
+# output whose last stored window is even, every drain beat of prefix_last that fails must be such a
+# row, with bits 127:32 zero. held and lone give the compressor the other grade's write, which only
+# the grade's reset case can tell apart.
+PREFIX_FAULTS_1200 = pair upper held
+PREFIX_FAULTS_1333 = noflush stale dropped lone half restart
+PREFIX_FAULTS = $(PREFIX_FAULTS_$(GRADE))
+PREFIX_READ_FAULTS = half restart
+PREFIX_LONE_FAULTS = pair upper noflush stale dropped
+PREFIX_CATCH_pair = prefix_last prefix_runs prefix_flush prefix_reset_1200
+PREFIX_CATCH_upper = prefix_last prefix_runs prefix_flush prefix_reset_1200
+PREFIX_CATCH_held = prefix_reset_1200
+PREFIX_CATCH_noflush = prefix_last prefix_runs prefix_flush prefix_reset_1333
+PREFIX_CATCH_stale = prefix_last prefix_runs prefix_flush prefix_reset_1333
+PREFIX_CATCH_dropped = prefix_last prefix_flush
+PREFIX_CATCH_lone = prefix_reset_1333
+PREFIX_CATCH_half = prefix_last prefix_runs prefix_flush prefix_reset_1333
+PREFIX_CATCH_restart = prefix_runs prefix_flush prefix_reset_1333
+PREFIX_FAULT_DIR = $(TEST_DIR)/prefix_faults
 LONE_ROW = '^  expected 0\{24\}[0-9a-f]\{8\}$$'
 
-$(foreach fault,$(PREFIX_FAULTS),\
-  $(eval $(call bench_build,prefix_$(fault),cbuf_tb,$(PREFIX_SOURCES) $(VERIF_DIR)/prefix_$(fault)/cbuf_compress.sv)))
+# $(call prefix_file,FAULT): the RTL file that the fault edits
+prefix_file = $(if $(filter $(1),$(PREFIX_READ_FAULTS)),cbuf_decompress.sv,cbuf_compress.sv)
 
-$(BENCH_STAMPS)/bench_prefix_pair.sha: $(VERIF_DIR)/prefix_pair/cbuf_compress.sv
-$(BENCH_STAMPS)/bench_prefix_upper.sha: $(VERIF_DIR)/prefix_upper/cbuf_compress.sv
+$(foreach fault,$(PREFIX_FAULTS),$(eval $(call bench_build,prefix_$(fault),cbuf_tb,$(filter-out \
+  rtl/$(call prefix_file,$(fault)),$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv \
+  $(VERIF_DIR)/prefix_$(fault)/$(call prefix_file,$(fault)))))
+
+$(foreach fault,$(PREFIX_FAULTS),$(eval \
+  $(BENCH_STAMPS)/bench_prefix_$(fault).sha: $(VERIF_DIR)/prefix_$(fault)/$(call prefix_file,$(fault))))
 
 $(VERIF_DIR)/prefix_%/cbuf_compress.sv: rtl/cbuf_compress.sv tests/cases/prefix_last_word.py
 	python3 tests/cases/prefix_last_word.py --rtl $< --fault $* --out $@
 
-$(TEST_DIR)/prefix_last_word.log: $(foreach fault,$(PREFIX_FAULTS),$(VERIF_DIR)/prefix_$(fault)/Vcbuf_tb) \
-  tests/cases/prefix_last.hex
+$(VERIF_DIR)/prefix_%/cbuf_decompress.sv: rtl/cbuf_decompress.sv tests/cases/prefix_last_word.py
+	python3 tests/cases/prefix_last_word.py --rtl $< --fault $* --out $@
+
+# $(call prefix_fault_run,FAULT)
+define prefix_fault_run
+$(PREFIX_FAULT_DIR)/$(1).log: $(VERIF_DIR)/prefix_$(1)/Vcbuf_tb $(foreach case,$(PREFIX_CATCH_$(1)),tests/cases/$(case).hex)
+	@mkdir -p $(PREFIX_FAULT_DIR)
+	for case in $(PREFIX_CATCH_$(1)); do log=$(PREFIX_FAULT_DIR)/$(1)_$$$$case.log; \
+	  $$< +test=$$$$case +period_ns=$(BENCH_PERIOD_NS) > $$$$log 2>&1 || true; \
+	  tail -n 8 $$$$log | grep -qx 'BENCH FAIL' \
+	    || { tail -20 $$$$log; echo "$$$$case does not fail the $(1) copy"; exit 1; } >&2; \
+	  echo "$$$$case fails the $(1) copy: $$$$(sed -n 's/.* \([0-9]*\) checks failed$$$$/\1/p' $$$$log) checks failed"; \
+	done > $$@.new
+	@if [ -n "$(filter $(1),$(PREFIX_LONE_FAULTS))" ]; then rows=$(PREFIX_FAULT_DIR)/$(1).rows; \
+	  { grep -A1 '^[0-9.]* ns: drain beat (record' $(PREFIX_FAULT_DIR)/$(1)_prefix_last.log || true; } \
+	    | grep '^  expected' > $$$$rows || true; \
+	  grep -q $$(LONE_ROW) $$$$rows && ! grep -qv $$(LONE_ROW) $$$$rows \
+	    || { { grep -A2 'drain beat (record' $(PREFIX_FAULT_DIR)/$(1)_prefix_last.log || true; } | head -20; \
+	      echo "prefix_last fails the $(1) copy on no lone even row, or on other drain beats"; exit 1; } >&2; \
+	  echo "prefix_last reads $$$$(wc -l < $$$$rows) lone even rows wrong on the $(1) copy" >> $$@.new; fi
+	mv $$@.new $$@
+endef
+
+$(foreach fault,$(PREFIX_FAULTS),$(eval $(call prefix_fault_run,$(fault))))
+
+PREFIX_FAULT_LOGS = $(foreach fault,$(PREFIX_FAULTS),$(PREFIX_FAULT_DIR)/$(fault).log)
+
+$(TEST_DIR)/prefix_last_word.log: $(PREFIX_FAULT_LOGS)
+	cat $(PREFIX_FAULT_LOGS) > $@.new
+	echo "the prefix cases fail on every copy of the $(GRADE) grade's prefix path: $(PREFIX_FAULTS)" >> $@.new
+	mv $@.new $@
+
+# PREFIX CLOSE
+# The prefix close check must fail on a copy of the 1.333 GHz grade's compressor whose flush is set
+# up two cycles late, as closed rises. The port checks of prefix_flush pass on it, since the first
+# read of a flushed row comes about ten cycles after the write.
+PREFIX_CLOSE_RUNS_1333 = $(TEST_DIR)/prefix_close.log
+PREFIX_CLOSE_RUNS = $(PREFIX_CLOSE_RUNS_$(GRADE))
+
+ifneq ($(PREFIX_CLOSE_RUNS),)
+$(eval $(call bench_build,prefix_late,cbuf_tb,$(filter-out rtl/cbuf_compress.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+  tb/cbuf_tb_player.sv $(BENCH_CHECKS) $(VERIF_DIR)/prefix_late/cbuf_compress.sv))
+endif
+
+$(BENCH_STAMPS)/bench_prefix_late.sha: $(VERIF_DIR)/prefix_late/cbuf_compress.sv
+
+$(TEST_DIR)/prefix_close.log: $(VERIF_DIR)/prefix_late/Vcbuf_tb tests/cases/prefix_flush.hex
 	@mkdir -p $(TEST_DIR)
-	for fault in $(PREFIX_FAULTS); do \
-	  $(VERIF_DIR)/prefix_$$fault/Vcbuf_tb +test=prefix_last +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/prefix_$$fault.log 2>&1 || true; \
-	  tail -n 8 $(TEST_DIR)/prefix_$$fault.log | grep -qx 'BENCH FAIL' \
-	    || { tail -20 $(TEST_DIR)/prefix_$$fault.log; echo "prefix_last does not fail the $$fault copy"; exit 1; } >&2; \
-	  rows=$(TEST_DIR)/prefix_$$fault.rows; \
-	  { grep -A1 '^[0-9.]* ns: drain beat (record' $(TEST_DIR)/prefix_$$fault.log || true; } | grep '^  expected' > $$rows || true; \
-	  grep -q $(LONE_ROW) $$rows && ! grep -qv $(LONE_ROW) $$rows \
-	    || { grep -A2 'drain beat (record' $(TEST_DIR)/prefix_$$fault.log | head -20; \
-	      echo "prefix_last fails the $$fault copy on no lone even row, or on other drain beats"; exit 1; } >&2; \
-	  echo "prefix_last fails the $$fault copy: $$(wc -l < $$rows) lone even rows read back wrong"; \
-	done > $@.new
-	echo "prefix_last fails with the prefix row written only in pairs and with a stale upper half" >> $@.new
+	$< +test=prefix_flush +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+100000 > $@.new 2>&1 || true
+	@grep -q '^prefix close check cbuf\.u_compress: .*, [1-9][0-9]* faults$$' $@.new \
+	  || { tail -20 $@.new; echo "the prefix close check misses the late flush"; exit 1; }
+	echo "the prefix close check fails the late flush: $$(grep -c 'after the output closed' $@.new) writes after a" \
+	  "close; the port checks end in $$($(BENCH_TAIL) $@.new | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' \
+	  || echo 'no verdict')" >> $@.new
 	mv $@.new $@
 
 # MACRO CLOCK GATE
@@ -556,7 +632,7 @@ $(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
 BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
   gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(SHARED_EDGE_RUNS) \
-  $(BENCH_DIR)/credit_grid.txt
+  $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS) $(TEST_DIR)/prefix_close.log
 
 $(BENCH_RUNS): $(DESIGN_FILE)
 
@@ -568,12 +644,13 @@ bench-builds: $(filter-out $(foreach depth,3 4 5 8,$(VERIF_DIR)/depth$(depth)/%)
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
-  $(TEST_DIR)/prefix_last_word.log $(SHARED_EDGE_RUNS)
+  $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS)
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' -e '^shared edges' \
 	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log \
-	    %prefix_last_word.log %shared_edge_late.log,$^)
+	    %prefix_last_word.log %prefix_close.log %shared_edge_late.log,$^)
 	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
-	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(TEST_DIR)/shared_edge_late.log
+	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) \
+	  $(TEST_DIR)/shared_edge_late.log
 
 # MACRO SELECTS
 # Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,
@@ -591,6 +668,7 @@ $(TEST_DIR)/macro_selects.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/workload.
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 $(BENCH_DIR)/macro_selects.txt: $(TEST_DIR)/macro_selects.log
 	awk -v memories='$(MACRO_MEMORIES)' -v period=$(BENCH_PERIOD_NS) \
@@ -661,6 +739,7 @@ $(TEST_DIR)/xcheck.log: $(BENCH_DIR)/stamps/xcheck.sha
 	$(bench_passed)
 	$(handshake_checked)
 	$(macro_clock_checked)
+	$(prefix_close_checked)
 
 $(TEST_DIR)/cases.log: model/cbuf_model.py model/gen_cases.py $(wildcard tests/cases/*.hex)
 	@mkdir -p $(TEST_DIR)
@@ -890,7 +969,7 @@ CI_LEVEL = ci-flow equivalence checks check-faults scan-shift $(LEVEL_CI_CHECKS)
 PERIOD_LEVELS = cbuf_1200 cbuf_1333
 CI_LOGS = build/ci
 
-.PHONY: ci-level ci-levels ci-periods signoff-early signoff-bench
+.PHONY: ci-level ci-levels ci-periods signoff-early signoff-grade
 
 ci: $(CI_SHARED)
 	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level bench-builds || exit 1; done
@@ -916,20 +995,22 @@ include flow/backend.mk
 include handoff.mk
 
 # SIGN-OFF IN CI
-# The sign-off command's function checks on the sources, once, its bench again at each other core
-# period, then each level's lock check and its early checks of the constraints and taps on its
-# placed DEF. Each run empties its own folder.
+# The sign-off command's function checks on the sources, once for each other core period too, since
+# the period levels differ in their RTL (the 1.333 GHz grade's prefix cut), then each level's lock
+# check and its early checks of the constraints and taps on its placed DEF. Each run empties its own
+# folder.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
+SIGNOFF_GRADE_CHECKS = design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	for level in $(filter-out $(LEVEL),$(PERIOD_LEVELS)); do \
-	  $(MAKE) LEVEL=$$level signoff-bench || exit 1; done
+	  $(MAKE) LEVEL=$$level signoff-grade || exit 1; done
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-early || exit 1; done
 
-# The sign-off bench at another period, on the same RTL, whose mutants and coverage ran above.
-signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/bench_$(LEVEL)
+# The bench, mutants and coverage of the level's grade at its core period.
+signoff-grade:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GRADE_CHECKS) -j $(THREADS) --out build/signoff/ci_$(GRADE)
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock -j $(THREADS) --out build/signoff/lock_$(LEVEL)
