@@ -685,8 +685,8 @@ the same pass. The held word therefore never passes from one pass or run to
 the next, and no launch starts on an odd window. A pass that ends on an even
 window (``W`` odd) reads the row of its last window and leaves the upper
 word unused, and the next pass reads row 0 again. The held word has no
-reset, because after a reset of either domain the next launch is window 0
-of a new run.
+reset. A core reset ends the run, so the next launch is window 0 of a new
+run, and a NoC reset never reaches the core registers.
 
 The compressor writes row ``k/2`` when stored window ``k`` is odd, with the
 even word that it already keeps in bits 31:0. When an output closes with an
