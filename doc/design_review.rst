@@ -747,3 +747,85 @@ were serious; each is fixed in the flow, and each has a check or run.
      - The grade plans from its own timing after the tree: endpoints under
        170 ps at placement within 8 um, and the reset synchronizers named.
      - the final report's spare reach and the floorplan check (run 21)
+
+Power recovery of the 1333 grade, release 4.1
+---------------------------------------------
+
+The plan for release 4.1, which takes the 1.333 GHz grade from 98.82 to at
+most 95.0 mW in the sustained run and times ``scan_en`` in ``shift``, was
+read against the requirements, the grade's locked limits and release 4.0 as
+landed, with the kit's memory and cell timing models. Three faults were
+serious; each is fixed in the plan, and each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 55
+     - The power breakdown put the leakage in the logic, so the first lever
+       was a threshold swap. The 2.41 mW of leakage is almost all in the
+       memories (128.9 uW each), and the logic leaks under 0.1 mW. Without
+       that lever the prefix cut alone leaves the grade about 0.2 mW over,
+       before its new register.
+     - serious
+     - The threshold lever is dropped and the breakdown restated. A second
+       lever comes from a per-unit power table of the grade: registers that
+       load rarely but take every edge, hold buffers on paths that toggle
+       in ``func``, and sizing recovery. The goal stays at 95.0 mW.
+     - sign-off's power goal, and the per-unit table before and after each
+       lever (runs 23, 24, 25 and 26)
+   * - 56
+     - Sizing recovery down to +25 ps would break the spare reach rule: an
+       endpoint far from every cluster that the recovery takes under 100 ps
+       becomes a near endpoint that no cluster covers, once the clusters can
+       no longer move.
+     - serious
+     - Recovery keeps every endpoint at +100 ps or more unless a cluster
+       stands within about 10 um of it, and at +25 ps or more inside that
+       cover. Judged on release 4.0's tree, it was left out of the flow.
+     - the final report's reach of the endpoints under 100 ps and the
+       floorplan check on release 4.1's final layout (runs 25 and 26)
+   * - 57
+     - With its case analysis gone in ``shift``, ``scan_en`` would take its
+       input delay on the core clock alone, though it drives the scan
+       enables of chains 0 and 1 and the FIFOs' clock gates on ``noc_clk``,
+       so the crossing search would find paths with no listed scheme.
+     - serious
+     - ``scan_en`` takes the shift budget on each clock, and the grade's
+       sign-off configuration lists it as a shift-only crossing with its
+       reason. The crossing search takes the inserted scan enable as 0 in
+       every mode, so the entry matches nothing; it stands in the pending
+       list as a tool item, with the own check of the shift models' arcs.
+     - sign-off's ``crossings``, ``slack`` and ``sdc`` checks on
+       ``cbuf_1333`` in ``shift``; ``make scan-en-arcs`` (run 26)
+   * - 58
+     - The models and the hand-off SDC took ``constraints/cbuf_shift.sdc``
+       by a fixed rule, so a change there would move release 3.0.1's SDC
+       pair, and a file of the grade's own would leave its models without
+       the arcs, with nothing failing.
+     - minor
+     - The grade's shift constraints stand in a file of their own, which
+       the flow, the models, the hand-off SDC and their checks take from
+       the level.
+     - ``[[rebuilt]]`` of releases 3.0.1 and 2.2, and the ``scan_en`` arcs
+       in ``views/4.1`` with their check's fault cases
+   * - 59
+     - A flush keyed on the output's window count misses an overflow: an
+       output opened for 258 windows that stores 257 has an even count but
+       an odd stored count, so window 256's word would never be written.
+     - minor
+     - The held word is flushed when the output closes with an odd number
+       of stored windows.
+     - ``prefix_last`` and ``prefix_flush``, with fault copies that skip
+       the flush after an overflow (``make test``)
+   * - 60
+     - The locked power comment would describe the scaling that gave
+       102.3 mW once the goal is 95.0 mW.
+     - minor
+     - The comment is restated with the goal.
+     - ``signoff validate`` and ``signoff lock`` on the limits file

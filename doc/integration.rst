@@ -27,7 +27,13 @@ Releases
      - commit
      - ``core_clk``
      - views
-   * - 4.0, 1.333 GHz grade ``cbuf``
+   * - 4.1, 1.333 GHz grade ``cbuf`` within the 1.2 GHz grade's power
+     - named in the README
+     - 0.750 ns (1.333 GHz)
+     - ``views/4.1``: abstract, six timing models, hand-off SDC, netlist and
+       GDS; all views under ``build/cbuf_1333/views`` after ``make backend
+       LEVEL=cbuf_1333`` on its commit
+   * - 4.0, 1.333 GHz grade ``cbuf``, superseded by 4.1
      - named in the README
      - 0.750 ns (1.333 GHz)
      - ``views/4.0``: abstract, six timing models, hand-off SDC, netlist and
@@ -250,6 +256,72 @@ periods as numbers (833 and 1250 ps in ``func``, 10,000 ps in ``shift``) and
 opens no file; every other line, and every other view of release 3.0, is
 unchanged. A top that read release 3.0's SDC in the project's own folder
 got the same constraints.
+
+Power recovery of the 1333 grade (release 4.1)
+----------------------------------------------
+
+Release 4.1 is the 1.333 GHz block within the 1.2 GHz grade's power budget,
+for an SoC that moves to the 10667 channel and keeps the cluster power plan
+that it had for the 9600 channel. It supersedes release 4.0 in all four
+clusters, as release 2.1 superseded 2.0: a top that took release 4.0 takes
+release 4.1's views instead. Its figures below come from run 26.
+
+What stays:
+
+* Everything that release 4.0 holds for a top: the outline, every pin's
+  edge, order, layer and position, the M9 supply pins, the keep-out and the
+  18 memories (``make views`` finds the abstract equal to
+  ``views/2.2/cbuf.lef`` in size, pins and shapes).
+* ``core_clk`` at 0.750 ns, the NoC clock at 1.25 ns, scan shift at 10 ns,
+  the uncertainties and the outside port budgets.
+* The latencies (index read to operand 5 cycles, writeback to line store
+  5), the credit loop, the throughput, the command and reset rules and the
+  memory map. The prefix rows hold the same words, and a row is never
+  visible while its write is held (specification, Prefix cut).
+* The scan chains' number, clocks and order rules.
+
+What changes:
+
+.. list-table:: Release 4.1 against release 4.0 (run 26; release 4.0: runs 21 and 23)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 4.0
+     - release 4.1
+   * - power in the sustained run at TT, 288.0 to 396.0 ns (estimate)
+     - 98.82 mW
+     - 94.76 mW
+   * - the memories' part of it
+     - 78.26 mW
+     - 74.71 mW
+   * - static drop, VDD and VSS (estimate)
+     - 1.49%, 0.94%
+     - 1.09%, 0.95%
+   * - ``scan_en`` in ``shift``
+     - held at 1 by case analysis, no arc in any model
+     - timed against ``core_clk`` and ``noc_clk``; the shift models carry
+       its setup and hold against each clock
+   * - shift hand-off SDC
+     - ``scan_en`` held at 1
+     - ``scan_en`` with the shift budget on both clocks
+   * - ``core_clk`` insertion and skew at SS (final report)
+     - 204.1 ps, 24.6 ps
+     - 210.0 ps, 27.1 ps
+   * - ``noc_clk`` insertion and skew at SS (final report)
+     - 131.8 ps, 22.2 ps
+     - 173.3 ps, 21.0 ps
+   * - timing models, hand-off SDC, netlist, GDS
+     - ``views/4.0``
+     - ``views/4.1``
+
+A top that times the switch between shift and capture now sees the
+``scan_en`` arcs of the shift models against both clocks; with release 4.0
+it could not. The supply grid that served release 4.0 serves release 4.1
+with room to spare, since the block draws about 4% less in the sustained
+run. The ``noc_clk`` insertion at SS is about 42 ps longer than release
+4.0's; the hand-off SDC and timing models carry the new figures, so a top
+that reads them needs no other change.
 
 Speed grade 1333 (release 4.0)
 ------------------------------

@@ -12,7 +12,7 @@ SHIFT_SDC = constraints/cbuf_1333_shift.sdc
 SCAN_EN_TIMED = 1
 
 # OWN CHECKS
-# The benches and reset seeds at the grade's core period of 0.750 ns. Release 4.1 supersedes
-# release 4.0, whose layout main no longer rebuilds; release 4.1's layout sums come with it.
-LEVEL_CI_CHECKS =
-LEVEL_SIGNOFF_CHECKS = test reset-seeds
+# The benches and reset seeds at the grade's core period of 0.750 ns. The layout must equal
+# release 4.1's, which supersedes release 4.0.
+LEVEL_CI_CHECKS = layout-sums-placed
+LEVEL_SIGNOFF_CHECKS = test reset-seeds layout-sums-final

@@ -141,5 +141,5 @@ below. This 17.2 um gap is the widest of the grid, so those rows are fed
 from the west alone, about 9 um of M1 and M2 rail from the nearest via
 stack, under the decompressor's gather logic and a gated-clock leaf
 buffer (``clkbuf_leaf_1__10077_``). The worst point of VSS lies in the same
-gap. Run 26 names the worst points of the two 1.2 GHz levels, from their
+gap. Run 27 names the worst points of the two 1.2 GHz levels, from their
 sign-off runs on the final layouts, and compares them with this one.

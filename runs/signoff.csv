@@ -54,19 +54,19 @@ cbuf_1333,bench_cycles,1171
 cbuf_1333,bench_drain_burst,514
 cbuf_1333,bench_op_per_kcycle,1000
 cbuf_1333,bench_wb_per_kcycle,1000
-cbuf_1333,cell_area_um2,6102.5
+cbuf_1333,cell_area_um2,6206.78
 cbuf_1333,core_area_um2,25760.8
 cbuf_1333,die_area_um2,28666
-cbuf_1333,excepted_endpoints,1152
-cbuf_1333,exceptions,14
-cbuf_1333,hold_slack_ns,0.014074
+cbuf_1333,excepted_endpoints,1150
+cbuf_1333,exceptions,13
+cbuf_1333,hold_slack_ns,0.014068
 cbuf_1333,max_delays_ns,0.75
 cbuf_1333,period_ns,0.75
-cbuf_1333,power_mw,98.8238
-cbuf_1333,setup_slack_ns,0.029749
-cbuf_1333,synth_cells,28136
-cbuf_1333,timed_endpoints,39593
-cbuf_1333,wire_length_um,340282
+cbuf_1333,power_mw,94.756
+cbuf_1333,setup_slack_ns,0.044516
+cbuf_1333,synth_cells,27811
+cbuf_1333,timed_endpoints,48998
+cbuf_1333,wire_length_um,346272
 cbuf_eco1,bench_cycles,985
 cbuf_eco1,bench_drain_burst,514
 cbuf_eco1,bench_op_per_kcycle,1000

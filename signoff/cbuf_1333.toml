@@ -13,9 +13,15 @@ name = "shift"
 sdc = ["constraints/cbuf_1333_shift.sdc"]
 vars = { DESIGN_FILE = "design_1333.json" }
 
-# The grade's shift SDC leaves scan_en free and times it against both clocks, so it is a
-# synchronous input there. The crossing search holds it at 0 as the inserted scan enable and
-# finds no crossing from it, so it has no [[crossing]] entry.
+# SCAN ENABLE
+# The grade leaves scan_en free in shift, where it reaches both clocks' registers. The crossing
+# search holds the inserted scan enable at 0 in every mode, so this entry matches no crossing
+# and stands in the pending list with the own check that takes its place.
+[[crossing]]
+scheme = "other"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "in scan shift scan_en is timed as a port against the budget of each clock, since it reaches the scan flops and clock gates of both; both clocks run at 10 ns and it changes only between shifting and capture"
 
 [files]
 synth = "build/cbuf_1333/synth/cbuf_synth.v"
@@ -23,23 +29,23 @@ def = "build/cbuf_1333/final.def"
 gds = "build/cbuf_1333/final.gds"
 
 # HAND-OFF VIEWS
-# Release 4.0's abstract, timing models, hand-off SDC, netlist and GDS under the cell name cbuf.
+# Release 4.1's abstract, timing models, hand-off SDC, netlist and GDS under the cell name cbuf.
 [[rebuilt]]
-committed = "views/4.0/cbuf.lef"
+committed = "views/4.1/cbuf.lef"
 built = "build/cbuf_1333/handoff/cbuf.lef"
 
 [[rebuilt]]
-committed = "views/4.0/*.lib"
+committed = "views/4.1/*.lib"
 built = "build/cbuf_1333/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/4.0/*.sdc"
+committed = "views/4.1/*.sdc"
 built = "build/cbuf_1333/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "views/4.0/cbuf.v.gz"
+committed = "views/4.1/cbuf.v.gz"
 built = "build/cbuf_1333/handoff/cbuf.v.gz"
 
 [[rebuilt]]
-committed = "views/4.0/cbuf.gds.gz"
+committed = "views/4.1/cbuf.gds.gz"
 built = "build/cbuf_1333/handoff/cbuf.gds.gz"
