@@ -223,6 +223,43 @@ reach the stage that gives the figure.
      - as runs 21, 19 and 17
      - 0
      - as runs 21, 19 and 17, rebuilt byte for byte
+   * - 23
+     - f34cd38
+     - release 4.0's layout rebuilt, sign-off's power and drop alone
+     - as run 21
+     - 0
+     - as run 21
+     - 0
+     - \-
+     - as run 21; 98.82 mW in the window
+   * - 24
+     - 32dc3d9
+     - the prefix cut, routed, sign-off's power and drop alone
+     - 0 (+21.0 after the hold ECO)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - \-
+     - 27,952 synthesized cells; 95.08 mW
+   * - 25
+     - 06bc48c
+     - the command unit's register gates, routed, sign-off's power and drop
+       alone
+     - 0 (+38.6 after the hold ECO)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - \-
+     - 94.79 mW
+   * - 26
+     - 4c0cbc0
+     - release 4.1, whole sign-off with ``--record``
+     - 0 (worst +44.5)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 35,492 cells, 58.3%; 94.76 mW
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
@@ -285,3 +322,12 @@ Records:
 * ``22_release_4_0.rst``: release 4.0 from a clean checkout, the three
   levels signed off, releases 2.2 and 3.0 and the grade rebuilt byte for
   byte.
+* ``23_power_breakdown.rst``: release 4.0's power in the window by memory
+  and unit, the plan's breakdown checked, and the worst point of the drop
+  map.
+* ``24_prefix_cut.rst``: the prefix cut alone, before and after.
+* ``25_logic_power.rst``: register gates, hold buffers on toggling paths
+  and sizing recovery after the tree, each judged, with before and after.
+* ``26_closure_4_1.rst``: release 4.1's closure in both modes, power by
+  unit, drop and its worst point, spare coverage, and the ``scan_en``
+  crossing item.
