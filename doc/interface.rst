@@ -644,7 +644,11 @@ one ``core_clk`` cycle.
   response's header announced and that were not yet offered follow as zero
   beats. Only then does the next response start.
 * The memories keep their contents, but nothing in the block refers to
-  them, so a host loads tables, buffers and registers again.
+  them, so a host loads tables, buffers and registers again. On the
+  1.333 GHz grade from release 4.1, the last prefix row of an output that
+  the reset ends after an odd number of stored windows keeps its earlier
+  contents, where the 1.2 GHz levels hold the last stored window's word
+  with zeros above it (specification, Prefix cut).
 * The NoC side was not reset. If a packet was being received, the rest of
   its beats are accepted and discarded, and the next header is taken as a
   packet again.
