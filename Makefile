@@ -86,7 +86,8 @@ ifneq ($(words $(GRADE_FILE)),1)
 $(error $(DESIGN_FILE) must name one file under rtl/grade)
 endif
 GRADE = $(patsubst cbuf_grade_%.sv,%,$(notdir $(GRADE_FILE)))
-RTL_FILES ?= rtl/cbuf_pkg.sv $(GRADE_FILE) $(filter-out rtl/cbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each level sets its own list, since a make run for another level passes RTL_FILES down to it.
+RTL_FILES := rtl/cbuf_pkg.sv $(GRADE_FILE) $(filter-out rtl/cbuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/cbuf_func.sdc
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 SLVT_LIMIT = 32

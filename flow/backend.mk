@@ -5,7 +5,8 @@
 # From the clock tree on, every stage times both modes at the slow and the fast corner.
 # The typical corner serves the final report and the hand-off views. A level may name a shift
 # SDC of its own, and the views take each mode's file from MODE_SDC_func and MODE_SDC_shift.
-SHIFT_SDC ?= constraints/cbuf_shift.sdc
+# A make run for another level exports its SHIFT_SDC, so the level's own choice is taken here.
+SHIFT_SDC := $(or $(LEVEL_SHIFT_SDC),constraints/cbuf_shift.sdc)
 MODE_SDC_func = $(FUNC_SDC)
 MODE_SDC_shift = $(SHIFT_SDC)
 LIB_FILES_FF = $(subst _SS_,_FF_,$(LIB_FILES_SS))

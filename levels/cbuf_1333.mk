@@ -8,7 +8,7 @@ CELL_NAME = cbuf
 # The grade drops into release 2.2's place: its abstract must keep release 2.2's outline and pins.
 PIN_COMPAT_REFERENCE = views/2.2/cbuf.lef
 # The grade times scan_en in shift, against both clocks, where the 1.2 GHz levels hold it.
-SHIFT_SDC = constraints/cbuf_1333_shift.sdc
+LEVEL_SHIFT_SDC = constraints/cbuf_1333_shift.sdc
 SCAN_EN_TIMED = 1
 
 # OWN CHECKS
