@@ -5,7 +5,9 @@ This run takes the grade with both levers and with ``scan_en`` timed in
 ``shift`` through the whole flow and sign-off at 8 threads: the prefix cut
 (run 24), the register gates of the command unit and the stream controller
 (run 25), and the grade's shift SDC of its own (design review, rows 57 and
-58). The sources are those of commit 4c0cbc0, release 4.1. Sign-off ran
+58). The sources are those of commit 4c0cbc0, built level by level; release
+4.1, commit ec5eab2, differs from them only in the make files (run 27).
+Sign-off ran
 with ``--record`` (``signoff run signoff/cbuf_1333.toml -j 8 --record``):
 
 .. code-block:: text
