@@ -1003,10 +1003,20 @@ include handoff.mk
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_GRADE_CHECKS = design,bench,mutants,coverage
 
+# The three parts run side by side, each sign-off run into its own folder.
+.PHONY: signoff-ci-main signoff-ci-grades signoff-ci-early
+
 signoff-ci:
+	$(MAKE) -j 3 signoff-ci-main signoff-ci-grades signoff-ci-early
+
+signoff-ci-main:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+
+signoff-ci-grades:
 	for level in $(filter-out $(LEVEL),$(PERIOD_LEVELS)); do \
 	  $(MAKE) LEVEL=$$level signoff-grade || exit 1; done
+
+signoff-ci-early:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-early || exit 1; done
 
 # The bench, mutants and coverage of the level's grade at its core period.
