@@ -103,3 +103,27 @@ The 1.2 GHz levels pass their release bars with nothing open. The grade's
 takes no pending row: every other check of the grade passed, with the
 record comparing all 19 figures. Release 4.1 is therefore not signed off
 by the release bar while that item stands; the README says so.
+
+CI
+--
+
+A clean clone of 3f53b14 with an empty HOME ran ``.ci/run`` alone in
+1,251.7 s (20.9 minutes), exit 0, over the 20 minutes that CI must keep.
+The grade's mutants and coverage had added about two minutes to the
+sign-off part, which ran its runs one after another. Commit 6b9789e runs
+the three parts of ``make signoff-ci`` side by side, each sign-off run into
+its own folder, and a clean clone of it passed ``.ci/run`` alone in
+988.9 s (16.5 minutes), exit 0:
+
+.. code-block:: text
+
+   cbuf_1200: 85 bench runs end in BENCH PASS
+   cbuf_1333: 85 bench runs end in BENCH PASS
+   reset_both to reset_drain: 41 of 41 runs pass each (both grades)
+
+An earlier clean CI run of 4c0cbc0 failed ``prefix_reset_1333`` on the
+jittered bench: the grade's sub-make of ``make ci`` had kept the parent
+run's RTL list, with the 1.2 GHz grade file, because ``RTL_FILES`` was set
+with ``?=``. Commit ec5eab2 sets it outright and takes the shift SDC from
+the level in the same way; the layouts were not affected, since run 26's
+layout was built level by level.
