@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all check-docs kit synth floorplan pdn scan global place report families picture spares-picture equivalence ci-flow test credit-grid checks \
-  check-faults check-memory-map ci reset-seeds formal \
+  check-faults check-memory-map ci reset-seeds spacing-sweep formal \
   signoff-ci scan-shift checks-final scan-shift-final macro-selects power-table times clean FORCE
 
 THREADS ?= 4
@@ -344,7 +344,9 @@ $(BENCH_DIR)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$
 # word that it writes meanwhile. reset_pairs, two short core resets in one FIFO handshake, runs
 # only here, since synchronizers of a fixed two edges never show its hazard. reset_both, a reset
 # of both domains as the handshake of a core reset ends, runs here as well, and so does
-# reset_twice, a second core reset while the fill FIFO still holds for the first. prefix_last, whose
+# reset_twice, a second core reset while the fill FIFO still holds for the first, and reset_spacing,
+# second core resets from the interface's spacing after the release of the first to past the hold.
+# prefix_last, whose
 # outputs end on an even window through an odd count or an overflow at an odd window, is an own case
 # too, and so are the cases of the prefix cut. prefix_runs has passes that end on either parity,
 # credit stalls inside a row and runs right after their buffer's output closes. prefix_flush reads
@@ -355,7 +357,7 @@ $(BENCH_DIR)/credit_grid.txt: $(foreach depth,$(GRID_DEPTHS),$(VERIF_DIR)/depth$
 SIGNOFF_CASES = workload random1 random2 random3 layers overflow credits review commands reset_core reset_noc \
   reset_drain
 PREFIX_CASES = prefix_runs prefix_flush prefix_reset_$(GRADE)
-JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice prefix_last $(PREFIX_CASES)
+JITTER_CASES = $(SIGNOFF_CASES) reset_pairs reset_both reset_twice reset_spacing prefix_last $(PREFIX_CASES)
 NAIVE_CASES = reset_core reset_noc reset_drain
 JITTER_SEEDS = 1 2 3
 JITTER_MODEL = tb/models/cbuf_sync_jitter.sv
@@ -410,6 +412,44 @@ $(TEST_DIR)/naive_fifo.log: $(VERIF_DIR)/naive_fifo/Vcbuf_tb $(foreach case,$(NA
 	  [ $$failed = 1 ] || { echo "the reset cases pass on the naive FIFO with seed $$seed"; exit 1; }; \
 	done > $@.new
 	echo "the reset cases fail on the naive FIFO with every seed" >> $@.new
+	mv $@.new $@
+
+# RESET RELEASE JITTER
+# The jittered bench with a reset synchronizer model whose release also takes two or three edges
+# at random. The interface's spacing of two core resets is derived for releases of three edges, so
+# reset_spacing runs here with three seeds. The first gaps of reset_twice put the second reset
+# closer to the release of the first than that spacing, and it fails on this bench there.
+RESET_JITTER_MODEL = tb/models/cbuf_reset_sync_jitter.sv
+RESET_JITTER_SOURCES = $(filter-out rtl/cbuf_reset_sync.sv,$(JITTER_SOURCES)) $(RESET_JITTER_MODEL)
+RESET_JITTER_LOGS = $(foreach seed,$(JITTER_SEEDS),$(TEST_DIR)/jitter_reset/reset_spacing_seed$(seed).log)
+
+$(eval $(call bench_build,jitter_reset,cbuf_tb,$(RESET_JITTER_SOURCES)))
+
+$(TEST_DIR)/jitter_reset/reset_spacing_seed%.log: $(VERIF_DIR)/jitter_reset/Vcbuf_tb tests/cases/reset_spacing.hex
+	@mkdir -p $(TEST_DIR)/jitter_reset
+	$< +test=reset_spacing +jitter_seed=$* +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1 || { tail -5 $@; exit 1; }
+	$(bench_passed)
+	$(handshake_checked)
+	$(macro_clock_checked)
+	$(prefix_close_checked)
+
+# SPACING SWEEP
+# Pairs of core resets 3.125 to 7 ns apart, from the release of the first to the fall of the second, on
+# plain synchronizers and on both jittered benches with six seeds. Every run must pass from the
+# interface's spacing on. The bench drops a timed second reset no sooner than four NoC cycles after
+# the edge before the first, which with reset releases of two edges is too late to be taken for the
+# first, so only the bench with reset release jitter must fail below the spacing. Outside CI.
+SPACING_SWEEP = $(TEST_DIR)/spacing_sweep.txt
+
+spacing-sweep: $(SPACING_SWEEP)
+	@cat $<
+
+$(SPACING_SWEEP): $(VERIF_DIR)/plain/Vcbuf_tb $(VERIF_DIR)/jitter/Vcbuf_tb $(VERIF_DIR)/jitter_reset/Vcbuf_tb \
+  scripts/spacing_sweep.py model/gen_cases.py model/cbuf_model.py $(DESIGN_FILE)
+	@mkdir -p $(TEST_DIR)
+	python3 scripts/spacing_sweep.py --bench plain $(VERIF_DIR)/plain/Vcbuf_tb --bench jitter $(VERIF_DIR)/jitter/Vcbuf_tb \
+	  --bench jitter_reset $(VERIF_DIR)/jitter_reset/Vcbuf_tb --merging jitter_reset --period $(BENCH_PERIOD_NS) --jobs 4 \
+	  --out $(TEST_DIR)/spacing_sweep > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 # SHARED EDGES
@@ -633,6 +673,7 @@ $(TEST_DIR)/gate_%.log: $(VERIF_DIR)/gate_%/Vcbuf_tb tests/cases/workload.hex
 BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
   gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(SHARED_EDGE_RUNS) \
+  $(RESET_JITTER_LOGS) \
   $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS) $(TEST_DIR)/prefix_close.log
 
 $(BENCH_RUNS): $(DESIGN_FILE)
@@ -643,7 +684,7 @@ $(BENCH_RUNS): $(DESIGN_FILE)
 bench-builds: $(filter-out $(foreach depth,3 4 5 8,$(VERIF_DIR)/depth$(depth)/%),$(BENCH_BUILDS))
 
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
-  depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(TEST_DIR)/naive_fifo.log \
+  depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(RESET_JITTER_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
   $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS)
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' -e '^shared edges' \
@@ -712,22 +753,26 @@ $(REPORTS)/power_table.txt: $(POWER_RUN)/power/instances.tsv $(TEST_DIR)/window_
 
 # RESET SEEDS
 # The reset cases on the jittered bench with seeds 1 to 40 and on plain synchronizers, three runs
-# at a time. The runs go on past the errors of the reset handshake check, so that the summary
+# at a time, and reset_spacing on the bench with reset release jitter too. The runs go on past the errors of the reset handshake check, so that the summary
 # counts its early hold ends, and the target fails on any run that does not pass or has no verdict,
 # or lacks a clean macro clock check of each memory.
-RESET_CASES = reset_both reset_pairs reset_twice reset_core reset_noc reset_drain
+RESET_CASES = reset_both reset_pairs reset_twice reset_spacing reset_core reset_noc reset_drain
 RESET_SEEDS = $(shell seq 1 40)
 RESET_JOBS = 3
 
 reset-seeds: $(TEST_DIR)/reset_seeds.txt
 	@cat $<
 
-$(TEST_DIR)/reset_seeds.txt: $(VERIF_DIR)/jitter/Vcbuf_tb $(VERIF_DIR)/plain/Vcbuf_tb scripts/reset_seeds.sh \
-  $(foreach case,$(RESET_CASES),tests/cases/$(case).hex)
+$(TEST_DIR)/reset_seeds.txt: $(VERIF_DIR)/jitter/Vcbuf_tb $(VERIF_DIR)/jitter_reset/Vcbuf_tb $(VERIF_DIR)/plain/Vcbuf_tb \
+  scripts/reset_seeds.sh $(foreach case,$(RESET_CASES),tests/cases/$(case).hex)
 	@mkdir -p $(TEST_DIR)
 	scripts/reset_seeds.sh --jobs $(RESET_JOBS) --out $(TEST_DIR)/reset_seeds --period $(BENCH_PERIOD_NS) \
 	  --jitter $(VERIF_DIR)/jitter/Vcbuf_tb --plain $(VERIF_DIR)/plain/Vcbuf_tb --seeds '$(RESET_SEEDS)' \
 	  $(RESET_CASES) > $@.new || { cat $@.new; exit 1; }
+	echo "reset release jitter:" >> $@.new
+	scripts/reset_seeds.sh --jobs $(RESET_JOBS) --out $(TEST_DIR)/reset_seeds_release --period $(BENCH_PERIOD_NS) \
+	  --jitter $(VERIF_DIR)/jitter_reset/Vcbuf_tb --plain $(VERIF_DIR)/plain/Vcbuf_tb --seeds '$(RESET_SEEDS)' \
+	  reset_spacing >> $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 # The four-state simulator shows an unknown control output that the two-state builds hide.

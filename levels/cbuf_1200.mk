@@ -9,4 +9,4 @@ CELL_NAME = cbuf
 # OWN CHECKS
 # The checks of the RTL and benches run with this level. The layout must equal release 2.2's.
 LEVEL_CI_CHECKS = layout-sums-placed layout-sums-fault
-LEVEL_SIGNOFF_CHECKS = test reset-seeds layout-sums-final
+LEVEL_SIGNOFF_CHECKS = test reset-seeds spacing-sweep layout-sums-final

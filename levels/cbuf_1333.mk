@@ -15,4 +15,4 @@ SCAN_EN_TIMED = 1
 # The benches and reset seeds at the grade's core period of 0.750 ns. The layout must equal
 # release 4.1's, which supersedes release 4.0.
 LEVEL_CI_CHECKS = layout-sums-placed
-LEVEL_SIGNOFF_CHECKS = test reset-seeds layout-sums-final
+LEVEL_SIGNOFF_CHECKS = test reset-seeds spacing-sweep layout-sums-final

@@ -26,7 +26,13 @@ MERGED_KINDS = ("fill", "wb", "op", "drain")
 # were written. The cases are part of the sign-off bench and fixed, so the length stays; at 0.833 ns such a
 # pulse lasts 1.12 core cycles. The benches take the clock period from the design file, not from here.
 RESET_LOW_PS = 937
+RESET_SPACING_PS = 6250         # release of a core reset to its next assertion, at least
 STATUS_GAP_PS = 8000            # gap plus second fall of the last pair that keeps a status request
+STATUS_FALL_PS = 9250           # fall to fall of the last spaced pair that keeps a status request
+NOC_PERIOD_PS = 1250
+PAIR_FALLS_PS = (300, 600, 900, 1100)
+PAIR_LOWS_PS = (200, 450, 700, RESET_LOW_PS)
+SPACED_EDGE_PS = 40             # a spaced second pulse falls at least this long after and before a NoC edge
 
 # CREDIT POLICIES
 CREDIT_AT_ONCE = 0
@@ -1189,9 +1195,29 @@ def case_reset_pairs(prefix_pair=False):
     return case
 
 
-def second_resets_in_hold(case, host, gaps):
+def spaced_timing(fall, low, spacing):
+    """The gap and the second fall in ps that make a pair of timed core resets spaced by at least spacing, and by at
+    most 80 ps more, from the release of the first to the fall of the second.
+
+    The bench drops the first pulse fall ps after NoC edge 0, drives the beats of edges 1 and 2, and waits from
+    edge 3 on for the first edge k at which k + 1 NoC cycles reach the fall plus the gap. The second pulse falls
+    its own offset after edge k + 1, and that offset must lie within a NoC cycle and after the drain's skew."""
+    second_fall_at = spacing + fall + low
+    edges = max(4, (second_fall_at - SPACED_EDGE_PS) // NOC_PERIOD_PS)
+    offset = second_fall_at - edges * NOC_PERIOD_PS
+    if offset > NOC_PERIOD_PS - SPACED_EDGE_PS:
+        edges += 1
+        offset = SPACED_EDGE_PS
+    if offset < SPACED_EDGE_PS:
+        raise ModelError(f"no pair of timed core resets is spaced by {spacing} ps after a pulse of {low} ps")
+    return edges * NOC_PERIOD_PS - fall - 100, offset
+
+
+def second_resets_in_hold(case, host, gaps, spaced=False, pulses=None):
     """Pairs of short core resets whose second falls while the fill FIFO may still hold for the first, at the given
-    gaps in ps, four pairs a gap."""
+    gaps in ps, four pairs a gap. With spaced, each gap runs from the release of the first pulse to the fall of the
+    second, and a lone request is taken at the first edge. pulses gives the first pulse's fall after a NoC edge and
+    its low time for each gap, in place of the case's own choice."""
     scenario, rng = case.scenario, case.rng
     host.write_lines(1, 200, [rng.getrandbits(128) for _ in range(16)])
     host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
@@ -1205,8 +1231,11 @@ def second_resets_in_hold(case, host, gaps):
     # as a header adds a response, and lines 200 to 215 of B hold data that a stored payload beat would change.
     edge_choices = (scenario.FIRST_EDGE, scenario.SECOND_EDGE, scenario.FIRST_EDGE | scenario.SECOND_EDGE)
     for number, gap in enumerate(gaps):
-        fall = (300, 600, 900, 1100)[number % 4]
-        low = (200, 450, 700, RESET_LOW_PS)[number // 4 % 4]
+        if pulses is None:
+            fall = PAIR_FALLS_PS[number % 4]
+            low = PAIR_LOWS_PS[number // 4 % 4]
+        else:
+            fall, low = pulses[number]
         second_fall = (fall + 170 * number) % 1100 + 60
         for kind in range(4):
             line = 200 + 4 * ((number + kind) % 4)
@@ -1217,18 +1246,27 @@ def second_resets_in_hold(case, host, gaps):
                 # fall at the earliest. Later the core may have executed the request and started its response, so
                 # an unknown opcode is kept instead, and the status read shows its error flag if it is executed
                 # after the second reset.
-                if gap + second_fall <= STATUS_GAP_PS:
+                if spaced:
+                    status_kept = low + gap <= STATUS_FALL_PS
+                else:
+                    status_kept = gap + second_fall <= STATUS_GAP_PS
+                if status_kept:
                     cut = [header(READ_STATUS, 0, 0xF00 + number)]
                 else:
                     cut = [header(0xF, 0, 0xF00 + number)]
-                edges = edge_choices[number % 2]
+                edges = scenario.FIRST_EDGE if spaced else edge_choices[number % 2]
             else:
                 cut = [header(WRITE_LINES, 1, line, count)]
                 cut += [header(READ_STATUS, 0, 0xD00 + 4 * (number % 64) + beat) for beat in range(count)]
                 edges = edge_choices[kind - 1]
             taken = bin(edges).count("1")
-            scenario.core_reset(fall_ps=fall, low_ps=low, gap_ps=gap, edges=edges)
-            scenario.core_reset(cut, taken=taken, fall_ps=second_fall, low_ps=low)
+            if spaced:
+                first_gap, second_fall = spaced_timing(fall, low, gap)
+                scenario.core_reset(fall_ps=fall, low_ps=low, gap_ps=first_gap, edges=edges)
+                scenario.core_reset(cut, taken=taken, fall_ps=second_fall, low_ps=low)
+            else:
+                scenario.core_reset(fall_ps=fall, low_ps=low, gap_ps=gap, edges=edges)
+                scenario.core_reset(cut, taken=taken, fall_ps=second_fall, low_ps=low)
             host.read_status()
             if kind == 0:
                 host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
@@ -1243,6 +1281,14 @@ def case_reset_twice(prefix_pair=False):
     case = Case("reset_twice", 1501, prefix_pair=prefix_pair)
     host = Host(case)
     second_resets_in_hold(case, host, range(2000, 15250, 250))
+    return case
+
+
+# The second reset falls from the interface's minimum spacing after the release of the first to past the hold.
+def case_reset_spacing(prefix_pair=False):
+    case = Case("reset_spacing", 1701, prefix_pair=prefix_pair)
+    host = Host(case)
+    second_resets_in_hold(case, host, range(RESET_SPACING_PS, 18250, 250), spaced=True)
     return case
 
 
@@ -1683,6 +1729,7 @@ CASES = {
     "reset_pairs": case_reset_pairs,
     "reset_both": case_reset_both,
     "reset_twice": case_reset_twice,
+    "reset_spacing": case_reset_spacing,
     "latency": case_latency,
     "xcheck": case_xcheck,
     "prefix_last": case_prefix_last,
