@@ -2,7 +2,7 @@
 module cbuf
   import cbuf_pkg::*;
 #(
-  parameter int ISSUE_DEPTH = 8                 // issue buffer windows, 2 to 8, full rate from 6
+  parameter int ISSUE_DEPTH = 8                 // issue buffer windows, 2 to 8, full rate from 7
 ) (
   input  logic                core_clk,
   input  logic                noc_clk,

@@ -113,7 +113,8 @@ module cbuf_async_fifo #(
   //
   // A read side reset that comes while the hold of an earlier one lasts starts the framing
   // again. The port is closed then, so no word is kept, and the words kept after the earlier
-  // reset are lost with the rest of the FIFO.
+  // reset are lost with the rest of the FIFO. The reset counts as new only when the peer reset
+  // level read high at an edge in between, which the interface's spacing of core resets ensures.
   logic       wr_accept;
   logic       wr_keep;
   logic [1:0] wr_restart;               // words kept as the first ones after the clear
