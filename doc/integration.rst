@@ -147,8 +147,8 @@ Release 2.0 changed for the top, against release 1.1:
 * Function and latency. The RTL is that of release 1.1: ECO 1's fix is part
   of the sources, so a further core reset while the fill FIFO's NoC side
   still holds for an earlier one loses the fill beats kept after the earlier
-  reset, as the interface's Resets section states (release 1.0 could
-  deliver them). No stage was added. Index read to operand stays at 5
+  reset, as the interface's Resets section states, provided that it comes
+  at the spacing that the section sets. No stage was added. Index read to operand stays at 5
   cycles and writeback to line store at 5, in ``core_clk`` cycles, which are
   shorter now. The credit loop and the issue depth are unchanged, so the PE
   array's credit return keeps full rate up to the same number of cycles.
@@ -662,8 +662,10 @@ have 3.0 ns outside, from zero.
      - 28 ps, 38 ps
      - the release reaches the synchronizers within 833 ps
 
-``noc_drain_ready`` is the one input that drives logic before a register. It
-enables the drain output register in the same cycle.
+Four inputs drive logic before a register (interface, Ports):
+``noc_drain_ready``, ``pe_wb_valid``, ``noc_fill_valid`` and bits 31:20 of
+``noc_fill_data``. ``noc_drain_ready`` enables the drain output register in
+the same cycle.
 
 .. list-table:: Clock insertion at the registers (run 17 layout, final report, both modes)
    :header-rows: 1
@@ -775,7 +777,8 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released
 through a two-flop synchronizer in each domain that it reaches, and
 ``core_rst_n`` reaches the NoC domain as well. The top may therefore release
-them at any time relative to either clock. In ``func``, ``test_mode`` must be
+them at any time relative to either clock, and asserts a core reset again
+only at the spacing in the table. In ``func``, ``test_mode`` must be
 0. With ``test_mode`` at 1 the synchronizers are bypassed and a tester drives
 the resets directly.
 
@@ -796,7 +799,8 @@ the resets directly.
        ``pe_op_valid`` and ``pe_wb_ready`` are low from the first
        ``core_clk`` edge, and ``noc_fill_ready`` from the second ``noc_clk``
        edge. The memories keep their contents.
-     - no minimum (below)
+     - no minimum (below). Asserted again at least five ``noc_clk``
+       cycles (6.25 ns) after its release.
      - Fill beats taken at the first two ``noc_clk`` edges after assertion
        count as after the reset. After release, ``noc_fill_ready`` rises
        within 32 ``noc_clk`` cycles. The host loads the dictionaries, layer

@@ -11,8 +11,15 @@ Ports
 -----
 
 Every output is driven from a register. Every input goes into a register or
-a FIFO entry before any logic uses it, with one exception,
-``noc_drain_ready``, which enables the drain output register directly.
+a FIFO entry before any logic uses it, with these exceptions:
+
+* ``noc_drain_ready`` enables the drain output register directly.
+* ``pe_wb_valid`` feeds the writeback acceptance, the next state of
+  ``pe_wb_ready`` and of the writeback count, and the clock gate enable of
+  the writeback input register.
+* ``noc_fill_valid`` and ``noc_fill_data[31:20]`` feed the fill FIFO's
+  acceptance, its framing count, its write pointer and the clock gate
+  enables of its entries.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +191,8 @@ NoC ports
 Both NoC ports are valid/ready on ``noc_clk``. A beat moves in a cycle in
 which valid and ready are both high. The block holds ``noc_drain_valid`` and
 ``noc_drain_data`` until the beat is taken. The drain port can send one beat
-a cycle while ``noc_drain_ready`` stays high. The NoC may change or drop
+a cycle while ``noc_drain_ready`` stays high. The fill port takes a write
+packet's payload at one beat a cycle while nothing holds the packet. The NoC may change or drop
 ``noc_fill_valid`` at any time; only beats taken count.
 
 While ``noc_drain_ready`` stays low, the block takes in up to 17 response
@@ -496,7 +504,12 @@ within a run by pass and then by window.
 A run may use only entries that have been written. Passes follow each other
 without a gap. A run starts at most 16 core cycles after the previous run's
 last marker has been sent, or after its packet takes effect, whichever is
-later.
+later. In an idle block, a RUN's first window leaves at most 33 core cycles
+after its header is taken on the fill port (23 with a pass count of 1),
+``pe_wb_ready`` rises at most 9 core cycles after an OPEN_OUTPUT header is
+taken, and a READ_STATUS response header is offered at most 12 ``noc_clk``
+cycles after its header is taken (11 at 0.750 ns), on both grades with
+synchronizers of two or three edges.
 
 With credits returned at once and no window dropped, the operand port sends
 one window or marker a cycle for the whole of a run.
@@ -527,7 +540,10 @@ number of stored windows is odd, bits 63:32 of the last prefix row read as
 zero.
 
 The output closes once it has accepted ``N`` writebacks and has written
-them. ``pe_wb_ready`` falls in the cycle after the ``N``-th is accepted.
+them. It closes six core cycles after the edge that accepts the ``N``-th
+writeback. A packet that names its buffer and reaches the head before then
+is rejected. ``pe_wb_ready`` falls in the cycle after the ``N``-th is
+accepted.
 
 Command rules
 -------------
@@ -557,26 +573,27 @@ open output buffer is the one opened and not yet closed.
      - a range is exceeded
    * - WRITE_LINES, WRITE_PREFIX
      - a run reads the target buffer
-     - the target is the open output buffer, or a range is exceeded
+     - the target is above 1 or is the open output buffer, or a range is
+       exceeded
    * - SET_LAYER
      - a run is active or queued
      - the beat count is not 0
    * - SET_DICT
      - a run reads the target buffer
-     - the target is the open output buffer, a kind is out of range, or
-       the beat count is not 0
+     - the target is above 1 or is the open output buffer, a kind is out of
+       range, or the beat count is not 0
    * - OPEN_OUTPUT
      - a run reads the target buffer, or the other buffer is open
-     - the target is the open output buffer, ``N`` is out of range, or the
-       beat count is not 0
+     - the target is above 1 or is the open output buffer, ``N`` is out of
+       range, or the beat count is not 0
    * - RUN
      - a run is active and another is queued
-     - the target is the open output buffer, ``W``, ``P`` or the base is out
-       of range, or the beat count is not 0
+     - the target is above 1 or is the open output buffer, ``W``, ``P`` or
+       the base is out of range, or the beat count is not 0
    * - READ_LINES, READ_PREFIX
      - a run reads the target buffer
-     - the target is the open output buffer, a range is exceeded, or the beat
-       count is not 0
+     - the target is above 1 or is the open output buffer, a range is
+       exceeded, or the beat count is not 0
    * - READ_STATUS
      - never
      - the beat count is not 0
@@ -627,6 +644,11 @@ until both FIFOs have cleared. A beat offered after that is taken only once
 the block can execute it. The bench uses pulses of 200 to 937 ps and of
 one ``core_clk`` cycle.
 
+A core reset must stay released for at least five ``noc_clk`` cycles
+(6.25 ns) before it is asserted again. The NoC side sees the release up to
+four ``noc_clk`` cycles after it, and only from then on can it tell a
+further core reset from the first.
+
 ``core_rst_n`` alone:
 
 * All core state returns to its reset value: no run, no open output, the
@@ -661,15 +683,16 @@ one ``core_clk`` cycle.
   ``noc_clk`` edge may count the next edge as the first.
 * A further core reset treats such beats like any other. Those still
   waiting in the fill FIFO when it falls are lost, and the rest of their
-  packet is accepted and discarded. Release 1.0 delivered them after the
-  second reset when it fell before ``noc_fill_ready`` rose again. Release
-  1.1 follows this rule.
+  packet is accepted and discarded.
 
 ``noc_rst_n`` alone:
 
 * Both FIFOs are emptied. The command unit drops a packet of which only
   part was received (payload beats already taken stay written) and abandons
-  a drain response in progress, whose receiver shares ``noc_rst_n``.
+  a drain response in progress, whose receiver shares ``noc_rst_n``. A read
+  that waits whole at the head is dropped as well, and so is a write whose
+  payload is still in the fill FIFO. A SET_LAYER, SET_DICT, OPEN_OUTPUT or
+  RUN at the head takes effect.
 * The next fill beat is taken as a header.
 * Runs, outputs, tables, buffers, flags and registers are kept, and a run in
   progress completes on the operand port.

@@ -590,10 +590,30 @@ the words kept after the earlier reset are lost with the rest of the FIFO,
 as the interface requires of beats that wait at a core reset. The rest of
 their packet is discarded. One register (``peer_running``) holds the level
 that the NoC side saw at the last edge, so that a new reset is told apart
-from one that lasts. Release 1.0 kept the count of the first reset of such a
-pair and delivered its words after the second (``reset_twice``). Release 1.1
-corrected this by ECO 1, a patch on release 1.0's RTL, and the change is part
-of the RTL from release 2.0 on.
+from one that lasts.
+
+That needs ``core_reset_noc_seen_n`` to read the release of the first reset
+at one edge before the second falls. ``u_core_reset_noc`` releases at the
+second or third NoC edge after ``core_rst_n`` rises, and
+``core_reset_noc_seen_n`` samples it one edge later, that is at most four
+NoC cycles after the release. A second reset that falls sooner keeps the
+synchronizer low through both pulses, the NoC side sees a single reset, and
+the words kept after the first are executed after the second. No register
+on ``noc_clk`` can see a high time that falls between two of its edges, so
+the interface asks instead that a core reset stay released for five NoC
+cycles, one more than the four, before the next. By then the core side has
+seen the release as well, within three of its own cycles. Its fill FIFO
+request may still be high from the first reset, and then no new request is
+raised, but the NoC side starts its hold again by itself and the request
+only lengthens it. ``reset_spacing`` drives second resets from 6.25 to
+18 ns after the release of the first, beyond the hold, on plain and
+jittered synchronizers and with reset releases of three edges.
+
+A NoC reset needs no such spacing. The NoC side takes ``noc_rst_n`` through
+its own synchronizer alone, and the core side sees a NoC reset only as the
+NoC side's request, which stays high until the NoC side has left reset and
+cleared. A second NoC reset during that handshake only lengthens it, and the
+fill port stays closed between the two.
 
 Weight path
 -----------
@@ -709,8 +729,8 @@ Nothing in the block can see a row while its write is held:
   of a stored even window whose odd partner was not stored keeps its
   earlier contents, where the 1.2 GHz levels had written the even word
   with zeros above it. The memories keep their contents across a core
-  reset but nothing refers to them, and a host loads the buffers again
-  (interface, Resets), so this is not visible in defined use.
+  reset but nothing refers to them, and a host loads the buffers again,
+  and a READ_PREFIX after the reset shows the row (interface, Resets).
 
 The reference model takes the cut as an option. Every case is generated
 with both grades' prefix writes, and the generator's check fails a case
@@ -820,9 +840,12 @@ I/O budgets
      - 612 ps
 
 Every PE and NoC port is registered at the boundary, so each budget holds
-only a wire and a flop, except ``noc_drain_ready``. It enables the drain
-output register in the same cycle to keep one beat a cycle, and its 612 ps
-hold a select, the clock gate enable or the register's data mux.
+only a wire and a flop, except at the four inputs that drive logic before a
+register (interface, Ports): ``noc_drain_ready``, ``pe_wb_valid``,
+``noc_fill_valid`` and bits 31:20 of ``noc_fill_data``. ``noc_drain_ready``
+enables the drain output register in the same cycle to keep one beat a
+cycle, and its 612 ps hold a select, the clock gate enable or the
+register's data mux.
 
 RTL freeze
 ----------
