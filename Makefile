@@ -433,6 +433,18 @@ $(TEST_DIR)/jitter_reset/reset_spacing_seed%.log: $(VERIF_DIR)/jitter_reset/Vcbu
 	$(macro_clock_checked)
 	$(prefix_close_checked)
 
+# LISTED MISSES
+# reset_noc_late, a NoC reset during the hold of a core reset that kept a header, fails on the RTL
+# (README, open items). It must end in BENCH FAIL on plain synchronizers. A pass means that the
+# miss is gone and its listing is stale, and a run without a verdict fails too.
+$(TEST_DIR)/misses.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/reset_noc_late.hex
+	@mkdir -p $(TEST_DIR)/misses
+	$< +test=reset_noc_late +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/misses/reset_noc_late.log 2>&1 || true
+	verdict=$$($(BENCH_TAIL) $(TEST_DIR)/misses/reset_noc_late.log | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' \
+	    || echo 'no verdict'); \
+	  [ "$$verdict" = 'BENCH FAIL' ] || { echo "reset_noc_late: $$verdict where a listed miss is expected"; exit 1; }; \
+	  echo "reset_noc_late: BENCH FAIL, a listed miss" > $@
+
 # SPACING SWEEP
 # Pairs of core resets 3.125 to 7 ns apart, from the release of the first to the fall of the second, on
 # plain synchronizers and on both jittered benches with six seeds. Every run must pass from the
@@ -674,7 +686,7 @@ BENCH_RUNS = $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_work
   depth6_workload.log xcheck.log naive_fifo.log broken_handshake.log drain_room.log reset_seeds.txt \
   gate_open.log gate_drop.log macro_selects.log prefix_last_word.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(SHARED_EDGE_RUNS) \
   $(RESET_JITTER_LOGS) \
-  $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS) $(TEST_DIR)/prefix_close.log
+  $(BENCH_DIR)/credit_grid.txt $(PREFIX_FAULT_LOGS) $(TEST_DIR)/prefix_close.log $(TEST_DIR)/misses.log
 
 $(BENCH_RUNS): $(DESIGN_FILE)
 
@@ -686,13 +698,13 @@ bench-builds: $(filter-out $(foreach depth,3 4 5 8,$(VERIF_DIR)/depth$(depth)/%)
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(RESET_JITTER_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
-  $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS)
+  $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS) $(TEST_DIR)/misses.log
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' -e '^shared edges' \
 	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log \
-	    %prefix_last_word.log %prefix_close.log %shared_edge_late.log,$^)
+	    %prefix_last_word.log %prefix_close.log %shared_edge_late.log %misses.log,$^)
 	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
 	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) \
-	  $(TEST_DIR)/shared_edge_late.log
+	  $(TEST_DIR)/shared_edge_late.log $(TEST_DIR)/misses.log
 
 # MACRO SELECTS
 # Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,

@@ -1292,6 +1292,31 @@ def case_reset_spacing(prefix_pair=False):
     return case
 
 
+def case_reset_noc_late(prefix_pair=False):
+    case = Case("reset_noc_late", 1801, prefix_pair=prefix_pair)
+    scenario, rng = case.scenario, case.rng
+    host = Host(case)
+    host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
+    scenario.wait_idle()
+
+    # A NOC RESET DURING THE HOLD OF A CORE RESET
+    # The core reset keeps an unknown opcode taken at its first NoC edge. The bench drops noc_rst_n a quarter
+    # cycle after the third NoC edge from the one that ends the gap, so 6.7 to 9.0 ns after the core reset's
+    # fall while the fall plus the gap stays within five NoC cycles, and the core side of the fill FIFO holds
+    # until 10 ns after that fall at the earliest. The NoC reset then empties the FIFO before the core can read
+    # the header, and the status read must show no error. The RTL executes the header when the NoC reset falls
+    # just after the NoC side has dropped its request for the core reset: the new request waits for the old
+    # acknowledge to fall, and the core side leaves its hold meanwhile.
+    for fall in (100, 300, 500, 700, 900, 1100):
+        for number, gap in enumerate(range(0, 5 * NOC_PERIOD_PS - fall, 250)):
+            kept = header(0xF, 0, 0xE00 + number)
+            scenario.core_reset(fall_ps=fall, low_ps=450, gap_ps=gap, edges=scenario.FIRST_EDGE)
+            scenario.noc_reset(cut=[kept], taken=1)
+            host.read_status()
+            scenario.wait_idle()
+    return case
+
+
 # Low times of core_rst_n and noc_rst_n in ps, short and then longer than the four NoC cycles of power-up, with
 # each domain released first in turn
 BOTH_PULSES = ((400, 700), (700, 400), (2600, 5200), (5200, 2600))
@@ -1730,6 +1755,7 @@ CASES = {
     "reset_both": case_reset_both,
     "reset_twice": case_reset_twice,
     "reset_spacing": case_reset_spacing,
+    "reset_noc_late": case_reset_noc_late,
     "latency": case_latency,
     "xcheck": case_xcheck,
     "prefix_last": case_prefix_last,

@@ -73,7 +73,7 @@ def main():
 
     # TABLE
     benches = [bench for bench, _ in args.bench]
-    print("spacing ps  pulses  " + "  ".join(f"{bench:>14s}" for bench in benches) + "   (failing runs of all)")
+    print("spacing ps   pairs  " + "  ".join(f"{bench:>14s}" for bench in benches) + "   (failing runs of all)")
     faults = []
     for spacing in SPACINGS:
         cells = []
