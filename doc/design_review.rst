@@ -284,7 +284,9 @@ the jittered bench gave another (22).
      - ``reset_twice`` (212 pairs, gaps of 2 to 15 ns, seeds 1 to 40 and
        plain synchronizers) and the end of ``reset_core`` in the sign-off
        bench. Release 1.0 fails all 41 runs of ``reset_twice`` and
-       ``reset_core`` (``make eco-case`` at release 1.1, run 08)
+       ``reset_core`` (``make eco-case`` at release 1.1, run 08). Since
+       row 61, ``reset_spacing`` covers the spacings that the interface
+       allows
 
 Reset handshake after eca8337
 -----------------------------
@@ -829,3 +831,56 @@ serious; each is fixed in the plan, and each has a test or run.
      - minor
      - The comment is restated with the goal.
      - ``signoff validate`` and ``signoff lock`` on the limits file
+
+Core reset spacing, release 4.1.1
+---------------------------------
+
+Two core resets close together were found to deliver fill beats that the
+interface loses, on the RTL of both grades. The interface now asks for a
+spacing of five NoC cycles between a core reset's release and its next
+assertion. The change was read by a reviewer who had not written it, from
+the interface, the specification and the RTL, with the project's benches
+and a copy of the player that times a reset freely: 5,852 runs of core
+reset pairs spaced 3.75 to 20 ns, second resets as the fill port reopens
+and during the zero fill of a cut response, and 704 runs of two NoC resets
+or a NoC reset and then a core reset, at both core periods, with
+synchronizers of two and three edges. Every core reset pair spaced 5.0 ns
+or more passed. The reviewer found one fault of the RTL, in row 62, and
+three sentences of the specification that were not true of it, which were
+corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 61
+     - ``core_rst_n`` falls, rises 0.43 ns later, a header is taken at the
+       next NoC edge, and the reset falls again 1.5 ns after its release.
+       ``u_core_reset_noc`` stays low through both pulses, the NoC side
+       sees one reset, and the header is answered after the second.
+     - serious
+     - The interface asks that a core reset stay released for five NoC
+       cycles before it is asserted again; the NoC side reads a release
+       within four. The RTL is unchanged.
+     - ``reset_spacing`` on three benches, ``make reset-seeds`` and ``make
+       spacing-sweep`` (run 28)
+   * - 62
+     - A core reset keeps an unknown opcode taken at its first NoC edge,
+       300 ps after the fall, and ``noc_rst_n`` falls 7.06 ns after the
+       core reset's release, just after the NoC side has dropped its
+       request for the core reset. The new request waits for the core
+       side's acknowledge to fall, the core side leaves its hold 4.5 ns
+       after the NoC reset and executes the header, and the status read
+       shows the error flag, where the NoC reset empties the fill FIFO.
+     - moderate
+     - Open. The core side of each FIFO is to stay in its hold while the
+       NoC side holds, through one more synchronizer in each FIFO. On a
+       scratch copy of the RTL this passed every reset case (run 28); it
+       needs an ECO on the three levels' layouts.
+     - ``reset_noc_late``, a listed miss in ``make test`` (run 28)
+

@@ -596,24 +596,29 @@ That needs ``core_reset_noc_seen_n`` to read the release of the first reset
 at one edge before the second falls. ``u_core_reset_noc`` releases at the
 second or third NoC edge after ``core_rst_n`` rises, and
 ``core_reset_noc_seen_n`` samples it one edge later, that is at most four
-NoC cycles after the release. A second reset that falls sooner keeps the
-synchronizer low through both pulses, the NoC side sees a single reset, and
-the words kept after the first are executed after the second. No register
-on ``noc_clk`` can see a high time that falls between two of its edges, so
-the interface asks instead that a core reset stay released for five NoC
-cycles, one more than the four, before the next. By then the core side has
-seen the release as well, within three of its own cycles. Its fill FIFO
-request may still be high from the first reset, and then no new request is
-raised, but the NoC side starts its hold again by itself and the request
-only lengthens it. ``reset_spacing`` drives second resets from 6.25 to
-18 ns after the release of the first, beyond the hold, on plain and
-jittered synchronizers and with reset releases of three edges.
+NoC cycles after the release. A second reset that falls before that edge
+leaves the NoC side with a single reset, and the words kept after the first
+are executed after the second. No register on ``noc_clk`` can see a high
+time that falls between two of its edges, so the interface asks instead
+that a core reset stay released for five NoC cycles, one more than the
+four, before the next. By then the core side has seen the release as well,
+within three of its own cycles. Its fill FIFO request may still be high
+from the first reset, and then no new request is raised, but the NoC side
+starts its hold again by itself and the request only lengthens it.
+``reset_spacing`` drives second resets from 6.25 to 18 ns after the release
+of the first, beyond the hold, on plain and jittered synchronizers and with
+reset releases of two or three edges at random.
 
-A NoC reset needs no such spacing. The NoC side takes ``noc_rst_n`` through
-its own synchronizer alone, and the core side sees a NoC reset only as the
-NoC side's request, which stays high until the NoC side has left reset and
-cleared. A second NoC reset during that handshake only lengthens it, and the
-fill port stays closed between the two.
+Two NoC resets need no spacing. The NoC side takes ``noc_rst_n`` through its
+own synchronizer alone, so it sees each one, and the fill port stays closed
+from the first until both FIFOs have cleared after the second. The core
+side sees a NoC reset only through the handshake. A NoC reset that comes
+after the NoC side has dropped its request for an earlier reset, while the
+core side's acknowledge of it is still high, raises the new request only once that
+acknowledge has fallen, and the core side can leave its hold meanwhile. If
+a core reset kept words in the fill FIFO just before, they then reach the
+command unit and take effect, although the NoC reset should have emptied
+the FIFO. This is an open fault (``reset_noc_late``).
 
 Weight path
 -----------
