@@ -192,8 +192,9 @@ Both NoC ports are valid/ready on ``noc_clk``. A beat moves in a cycle in
 which valid and ready are both high. The block holds ``noc_drain_valid`` and
 ``noc_drain_data`` until the beat is taken. The drain port can send one beat
 a cycle while ``noc_drain_ready`` stays high. The fill port takes a write
-packet's payload at one beat a cycle while nothing holds the packet. The NoC may change or drop
-``noc_fill_valid`` at any time; only beats taken count.
+packet's payload at one beat a cycle while nothing holds the packet. The
+NoC may change or drop ``noc_fill_valid`` at any time; only beats taken
+count.
 
 While ``noc_drain_ready`` stays low, the block takes in up to 17 response
 beats that the NoC has not taken yet: the one offered on the port and 16 in

@@ -260,6 +260,24 @@ reach the stage that gives the figure.
      - 0
      - 0
      - 35,492 cells, 58.3%; 94.76 mW
+   * - 27
+     - ec5eab2
+     - release 4.1, clean ``make signoff`` of the three levels
+     - 0 (worst +44.5)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - run 26's layout, byte for byte
+   * - 28
+     - 94bdca0
+     - release 4.1.1, clean ``make signoff`` of the three levels
+     - 0 (worst +43.5, +55.1, +44.5)
+     - 0
+     - +14.0, +13.9, +14.1 (FF)
+     - 0
+     - 0
+     - the layouts of runs 17, 19 and 26, byte for byte
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
@@ -331,3 +349,9 @@ Records:
 * ``26_closure_4_1.rst``: release 4.1's closure in both modes, power by
   unit, drop and its worst point, spare coverage, and the ``scan_en``
   crossing item.
+* ``27_release_4_1.rst``: release 4.1 from a clean checkout, the drop maps
+  of the 1.2 GHz levels, and CI's time.
+* ``28_core_reset_spacing.rst``: two core resets taken for one, the
+  interface's core reset spacing and its sweeps, the port latency bounds,
+  the review with its open fault and a mend tried on a copy, and release
+  4.1.1 from a clean checkout.
