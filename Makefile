@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: all check-docs kit synth floorplan pdn scan global place report families picture spares-picture equivalence ci-flow test credit-grid checks \
-  check-faults check-memory-map ci reset-seeds spacing-sweep formal \
+  check-faults check-memory-map ci reset-seeds spacing-sweep noc-late-mend formal \
   signoff-ci scan-shift checks-final scan-shift-final macro-selects power-table times clean FORCE
 
 THREADS ?= 4
@@ -444,6 +444,34 @@ $(TEST_DIR)/misses.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/reset_noc_late.h
 	    || echo 'no verdict'); \
 	  [ "$$verdict" = 'BENCH FAIL' ] || { echo "reset_noc_late: $$verdict where a listed miss is expected"; exit 1; }; \
 	  echo "reset_noc_late: BENCH FAIL, a listed miss" > $@
+
+# MEND OF THE LISTED MISS
+# eco/noc_late_hold.patch keeps the core side of each FIFO in its hold while the NoC side holds.
+# It is not part of the design, since each level's layout would need an ECO for it. This target
+# applies it to a copy of the project, with eco/noc_late_formal.patch for the proofs, and runs
+# there the reset cases with reset_noc_late among them at the level's core period, and the four
+# handshake proofs. Outside CI.
+MEND_DIR = build/noc_late_mend/$(GRADE)
+MEND_PATCHES = eco/noc_late_hold.patch eco/noc_late_formal.patch
+MEND_EXCLUDES = --exclude=./build --exclude=./.git --exclude=./runs --exclude=./views --exclude=./doc/images
+
+noc-late-mend: $(MEND_DIR)/verdict.txt
+	@cat $<
+
+$(MEND_DIR)/verdict.txt: $(MEND_PATCHES) $(RTL_FILES) $(wildcard formal/*) Makefile scripts/reset_seeds.sh \
+  $(foreach case,$(RESET_CASES) reset_noc_late,tests/cases/$(case).hex)
+	rm -rf $(MEND_DIR)/src
+	mkdir -p $(MEND_DIR)/src
+	tar $(MEND_EXCLUDES) -cf - . | tar -xf - -C $(MEND_DIR)/src
+	for patch in $(MEND_PATCHES); do patch -s -d $(MEND_DIR)/src -p1 < $$patch || exit 1; done
+	$(MAKE) -C $(MEND_DIR)/src LEVEL=$(LEVEL) THREADS=$(THREADS) RESET_CASES='$(RESET_CASES) reset_noc_late' \
+	  reset-seeds > $(MEND_DIR)/reset_seeds.log 2>&1 || { tail -30 $(MEND_DIR)/reset_seeds.log; exit 1; }
+	$(MAKE) -C $(MEND_DIR)/src -j 5 LEVEL=$(LEVEL) formal > $(MEND_DIR)/formal.log 2>&1 \
+	  || { tail -30 $(MEND_DIR)/formal.log; exit 1; }
+	{ grep -e ' runs pass' -e '^reset release jitter' $(MEND_DIR)/src/$(TEST_DIR)/reset_seeds.txt; \
+	  cat $(MEND_DIR)/src/$(FORMAL_DIR)/verdict.txt; } > $@.new
+	grep -q '^reset_noc_late: 41 of 41 runs pass$$' $@.new || { cat $@.new; echo "reset_noc_late fails on the mend"; exit 1; }
+	mv $@.new $@
 
 # SPACING SWEEP
 # Pairs of core resets 3.125 to 7 ns apart, from the release of the first to the fall of the second, on
