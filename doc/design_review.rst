@@ -879,8 +879,9 @@ corrected.
        shows the error flag, where the NoC reset empties the fill FIFO.
      - moderate
      - Open. The core side of each FIFO is to stay in its hold while the
-       NoC side holds, through one more synchronizer in each FIFO. On a
-       scratch copy of the RTL this passed every reset case (run 28); it
-       needs an ECO on the three levels' layouts.
+       NoC side holds, through one more synchronizer in each FIFO
+       (``eco/noc_late_hold.patch``). On a copy of the project it passes
+       every reset case and the handshake proofs (``make noc-late-mend``,
+       run 28); it needs an ECO on the three levels' layouts.
      - ``reset_noc_late``, a listed miss in ``make test`` (run 28)
 

@@ -180,7 +180,9 @@ jittered synchronizers and stands in ``make test`` as a listed miss, which
 fails if the case passes or ends without a verdict (seen to fail on
 ``reset_spacing``, which passes).
 
-A mend was tried on a scratch copy of the RTL, not kept: each FIFO takes
+A mend was tried on a copy of the RTL. It stands as ``eco/noc_late_hold.patch``,
+which ``make noc-late-mend`` applies to a copy of the project and tests,
+and is not part of the design: each FIFO takes
 one more synchronizer of the other side's registered hold, and the core
 side holds while it is high (the read side of the fill FIFO, the write
 side of the drain FIFO; the NoC side never waits, so no side waits for the
@@ -203,11 +205,27 @@ to 6 on the bench with reset release jitter, where the RTL fails every
 run. Every other case of the plain and jittered benches passed, and the
 reset cases of ``make reset-seeds`` with ``reset_noc_late`` added passed
 all 328 runs at each core period, with clean reset handshake checks. The
-four proofs of ``make formal``, with the proof's FIFO taking the same wait,
-passed: the handshake rule and the recovery within 32 NoC cycles of both
-FIFOs, in 242 to 522 s each (the old FIFO's check could not be built
-against the new parameters and was not run). The latency, depth,
-four-state and fault-copy benches were not run on it. The formal proofs were not run on it. The
+four proofs of ``make formal``, with the proof's FIFO taking the same wait
+(``eco/noc_late_formal.patch``), passed: the handshake rule and the
+recovery within 32 NoC cycles of both FIFOs. ``make noc-late-mend`` at
+0.833 ns, while a CI run shared the machine, took 8.9 minutes:
+
+.. code-block:: text
+
+   reset_noc_late: 41 of 41 runs pass
+   reset release jitter:
+   reset_spacing: 41 of 41 runs pass
+   fill            PASS       200.81 s
+   drain           PASS       464.50 s
+   fill_recovery   PASS       286.05 s
+   drain_recovery  PASS       264.21 s
+   fill_old        FAIL        41.73 s
+
+and every other reset case passed its 41 runs; the old FIFO still fails
+the rule, as it must. At 0.750 ns (``LEVEL=cbuf_1333``) every reset case
+passed its 41 runs as well, ``reset_noc_late`` included, and the proofs
+gave the same verdicts. The latency, depth, four-state and fault-copy
+benches were not run on the mend. The formal proofs were not run on it. The
 mend changes the netlists of the three levels, so it needs an ECO on each
 routed layout, and it is left for a later release.
 
