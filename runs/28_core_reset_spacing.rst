@@ -281,6 +281,18 @@ The ``--release`` runs on the same build, one after another:
 A release run takes no pending row, so the grade fails on its tool item
 alone, as in run 27.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 12a9033 with an empty HOME, with nothing
+else running, passed in 723 s (12.1 minutes), exit 0. Its benches ran
+``reset_spacing`` on the three benches at both core periods, 92 runs each
+ending in BENCH PASS, and the listed miss ended as it must:
+
+.. code-block:: text
+
+   reset_noc_late: BENCH FAIL, a listed miss        (0.833 ns and 0.750 ns)
+
 Not run or not covered
 ----------------------
 
