@@ -285,9 +285,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 12a9033 with an empty HOME, with nothing
-else running, passed in 723 s (12.1 minutes), exit 0. Its benches ran
-``reset_spacing`` on the three benches at both core periods, 92 runs each
-ending in BENCH PASS, and the listed miss ended as it must:
+else running, passed in 723 s (12.1 minutes), exit 0. At each core period
+92 bench runs ended in BENCH PASS, ``reset_spacing`` on the three benches
+among them, and the listed miss ended as it must:
 
 .. code-block:: text
 
