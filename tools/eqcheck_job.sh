@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-work="${1:?usage: eqcheck_job.sh WORK_DIR NETLIST STAGES_DIR}"
-netlist="${2:?usage: eqcheck_job.sh WORK_DIR NETLIST STAGES_DIR}"
-stages="${3:?usage: eqcheck_job.sh WORK_DIR NETLIST STAGES_DIR}"
+usage="usage: eqcheck_job.sh WORK_DIR NETLIST STAGES_DIR [GOLDEN_NETLIST]"
+work="${1:?$usage}"
+netlist="${2:?$usage}"
+stages="${3:?$usage}"
+golden="${4:-}"
 budget="${EQCHECK_BUDGET_S:-1800}"
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it
@@ -28,7 +30,9 @@ gatesyn ref --top cbuf "${libs[@]}" --remove-port scan_out \
 }
 
 # CANDIDATE
-awk '
+# Without its scan_out port, which the RTL ties low and the chains drive.
+strip_scan_out() {
+  awk '
   /^module cbuf[ (]/ { header = 1; text = "" }
   header {
     text = text $0 "\n"
@@ -42,29 +46,43 @@ awk '
   }
   /^[ \t]*output[ \t]+\[15:0\][ \t]+scan_out;/ { sub(/output/, "wire") }
   { print }
-' "$netlist" > "$work/in/net.v"
+' "$1"
+}
+strip_scan_out "$netlist" > "$work/in/net.v"
 if grep -qE '^[[:space:]]*output.*scan_out' "$work/in/net.v"; then
   echo "eqcheck_job: scan_out is still a port of the candidate" >&2
   exit 1
 fi
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
+# A golden netlist takes the place of the RTL's reference, with the reference's boxes of the
+# macros. The stages of another synthesis would mislead the search, so it gets none.
+golden_input="in/ref.v"
+cells="coarse_cells: true"
+hints="hints: ['in/stages']"
+if [ -n "$golden" ]; then
+  strip_scan_out "$golden" > "$work/in/golden.v"
+  golden_input="in/golden.v"
+  cells=""
+  hints=""
+fi
+
 # JOB
 # Two clocks need control_rule off, which leaves glitches and crossings unchecked.
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['$golden_input', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'cbuf'
 verilog_design2_top: 'cbuf'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
-coarse_cells: true
+$cells
 clock: ['core_clk', 'noc_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+$hints
 threads: ${THREADS:-4}
 budget_wall_s: $budget
 report_json: 'report.json'

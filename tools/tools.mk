@@ -17,6 +17,7 @@ export FLOW_HOOKS
 
 # EQUIVALENCE
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
+ECO_EQUIVALENCE_JOB = tools/eqcheck_eco_job.sh
 
 # SIMULATION
 # The Makefile puts the top module after FOUR_STATE_SIM and the sources after that.
