@@ -1117,7 +1117,10 @@ signoff-early: $(BUILD)/placed.odb
 # benches, the macros, the Vt mix, the floorplan and layers, and a shift through every chain.
 $(eval $(call check,wide_ram_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_WIDE_RAM)))
 $(eval $(call check,vt_share_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_VT_SHARE)))
-$(eval $(call check,floorplan_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_FLOORPLAN) --targets $(LEVEL_TARGETS) --stage final --def))
+# A metal fix lists the spares that it took into use, which the check holds to their new nets.
+USED_SPARES ?=
+USED_SPARES_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+$(eval $(call check,floorplan_final,$(BUILD)/final.odb,$(BUILD)/final.def,$(CHECK_FLOORPLAN) --targets $(LEVEL_TARGETS) --stage final $(USED_SPARES_OPTION) --def))
 $(eval $(call scan_shift,final,$(BUILD)/final.v,$(BUILD)/final.odb,$(REPORTS)/scan_order.txt))
 
 # The floorplan check must also fail on copies of the final layout without one cluster, with
@@ -1128,7 +1131,8 @@ $(CHECKS_DIR)/spare_faults.txt: $(BUILD)/final.odb tests/cases/bad_spares.py tes
   scripts/check_faults.py $(CHECK_SOURCES)
 	@mkdir -p $(CHECKS_DIR) $(LOGS)
 	rm -rf $(BAD_SPARES)
-	python3 tests/cases/bad_spares.py --final $(BUILD)/final.def --targets $(LEVEL_TARGETS) --out $(BAD_SPARES) > $(LOGS)/bad_spares.log \
+	python3 tests/cases/bad_spares.py --final $(BUILD)/final.def --targets $(LEVEL_TARGETS) $(USED_SPARES_OPTION) --out $(BAD_SPARES) \
+	  > $(LOGS)/bad_spares.log \
 	  || { cat $(LOGS)/bad_spares.log; exit 1; }
 	python3 scripts/check_faults.py --jobs $(THREADS) --check floorplan='$(CHECK_FLOORPLAN)' $(BAD_SPARES)/cases.json \
 	  > $@.new || { cat $@.new; exit 1; }

@@ -359,12 +359,37 @@ proc spare_keep_flops {} {
 
 # CHECK
 # Every stage ends here: each cluster must hold its cells, unresized, dont_touch and fixed
-# in place, its inputs on its own ties and its outputs open, and the flops clocked.
+# in place, its inputs on its own ties and its outputs open, and the flops clocked. A spare
+# that a metal fix has taken into use is listed in spare_used: its inputs may leave the ties,
+# and its output must drive a load.
+proc net_has_load {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_spares {stage} {
   set block [ord::get_db_block]
   set clusters [spare_property spare_clusters 0]
   set flop_clocks [spare_property spare_flop_clocks]
   set flops_added [spare_property spare_flops_added 0]
+  set used [dict create]
+  foreach name [split [spare_property spare_used] " "] {
+    if {$name ne ""} {
+      dict set used $name 1
+    }
+  }
   set faults {}
   set expected [dict create]
   for {set cluster 0} {$cluster < $clusters} {incr cluster} {
@@ -379,6 +404,11 @@ proc check_spares {stage} {
         dict set expected [spare_name $cluster $::spare_flop $index]_$clock [list $cluster $::spare_flop]
         incr index
       }
+    }
+  }
+  foreach name [dict keys $used] {
+    if {![dict exists $expected $name]} {
+      lappend faults "$name is in use but not a spare of the plan"
     }
   }
   set found 0
@@ -414,6 +444,10 @@ proc check_spares {stage} {
         if {$net_name eq "" || [string match spare_* $net_name]} {
           lappend faults "$name has no clock"
         }
+      } elseif {[dict exists $used $name]} {
+        if {[$mterm getIoType] eq "OUTPUT" && ![net_has_load $net]} {
+          lappend faults "$name/$pin is in use but [expr {$net_name eq "" ? "open" : "drives $net_name, which has no load"}]"
+        }
       } elseif {[$mterm getIoType] eq "INPUT" || $cell in {TIELOx1 TIEHIx1}} {
         if {$net_name ne $tie} {
           lappend faults "$name/$pin is on '$net_name', not $tie"
@@ -446,5 +480,9 @@ proc check_spares {stage} {
   if {[llength $faults]} {
     error "spares: $stage: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
   }
-  puts "spares: $stage: $clusters clusters, $found cells[expr {$flops_added ? " with their flops" : ""}], all in place, tied and open"
+  set state "all in place, tied and open"
+  if {[dict size $used]} {
+    set state "[dict size $used] in use, all in place, the others tied and open"
+  }
+  puts "spares: $stage: $clusters clusters, $found cells[expr {$flops_added ? " with their flops" : ""}], $state"
 }

@@ -2,7 +2,7 @@
 # openroad passes no arguments to its script, so they travel in the environment. \
 CHECK_FLOORPLAN_ARGS=$(printf '%s\n' "$@") exec openroad -exit -no_init -no_splash "$0"
 
-set usage {usage: check_floorplan.tcl --def FILE --stage floorplan|place|cts|route|final --targets FILE [--lef FILE]... [--before-stitching] [--unchained PATTERN]...}
+set usage {usage: check_floorplan.tcl --def FILE --stage floorplan|place|cts|route|final --targets FILE [--lef FILE]... [--before-stitching] [--unchained PATTERN]... [--used-spares FILE]}
 set chain_count 16
 set noc_chains {0 1}
 set top_signal_level 7
@@ -22,6 +22,7 @@ set targets_file ""
 set lefs {}
 set before_stitching 0
 set unchained {}
+set used_spares_file ""
 while {[llength $words]} {
   set words [lassign $words word]
   switch -- $word {
@@ -38,6 +39,7 @@ while {[llength $words]} {
     --lef { set words [lassign $words lef]; lappend lefs $lef }
     --before-stitching { set before_stitching 1 }
     --unchained { set words [lassign $words pattern]; lappend unchained $pattern }
+    --used-spares { set words [lassign $words used_spares_file] }
     default { puts "FAIL arguments: unknown word '$word'\n$usage"; exit 2 }
   }
 }
@@ -122,6 +124,21 @@ if {[llength $target_faults]} {
   exit 1
 }
 puts "targets of level $level_name from $targets_file"
+
+# SPARES IN USE
+set used_spares [dict create]
+if {$used_spares_file ne ""} {
+  if {[catch {open $used_spares_file} channel]} {
+    result 0 inputs "cannot read $used_spares_file: $channel"
+    exit 1
+  }
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name ne ""} { dict set used_spares $name 1 }
+  }
+  close $channel
+  puts "[dict size $used_spares] spares in use from $used_spares_file"
+}
 
 # READ INPUTS
 foreach lef $lefs {
@@ -697,6 +714,18 @@ proc nearest {x y centers} {
   return $found
 }
 
+# A cell input or an output port on the net
+proc has_load {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} { return 1 }
+  }
+  return 0
+}
+
 if {$stage eq "floorplan"} {
   result [expr {![llength $spare_names]}] spares/contents "[llength $spare_names] spare cells at stage floorplan, before the clusters are due: [listed $spare_names]"
   puts "NOT CHECKED spares/places, spares/coverage, spares/ties, spares/outputs, spares/clocks: the clusters go in at placement"
@@ -804,14 +833,19 @@ if {$stage eq "floorplan"} {
     "$register_count registers, reset synchronizers included and spare flops not, [llength $uncovered] beyond $spare_reach um of every cluster, $worst_text: [listed $uncovered]"
 
   # TIES AND OUTPUTS
+  # A spare in use may keep an input on its tie, so only its output is judged, by its load.
   set tie_faults $none
   set output_faults $none
   set inputs 0
   set outputs 0
+  set used_outputs 0
+  set cluster_cells [dict create]
   foreach cluster [lsort [dict keys $clusters]] {
     foreach entry [dict get $clusters $cluster] {
       lassign $entry inst cell index clock
       set name [$inst getName]
+      dict set cluster_cells $name 1
+      set in_use [dict exists $used_spares $name]
       set tie spare_${cluster}_[expr {$cell in $spare_high_cells ? "hi" : "lo"}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -819,9 +853,14 @@ if {$stage eq "floorplan"} {
         set pin [$mterm getName]
         set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
         if {[$mterm getIoType] eq "INPUT"} {
-          if {$cell eq $spare_flop && $pin eq "CLK"} continue
+          if {$in_use || ($cell eq $spare_flop && $pin eq "CLK")} continue
           incr inputs
           if {$net ne $tie} { lappend tie_faults "$name/$pin is [expr {$net eq "" ? "open" : "on $net"}], not on $tie" }
+        } elseif {$in_use} {
+          incr used_outputs
+          if {![has_load [$iterm getNet]]} {
+            lappend output_faults "$name/$pin is in use but [expr {$net eq "" ? "open" : "drives $net, which has no load"}]"
+          }
         } else {
           incr outputs
           set wanted [expr {$cell in {TIELOx1 TIEHIx1} ? $tie : ""}]
@@ -843,10 +882,25 @@ if {$stage eq "floorplan"} {
       foreach bterm [$net getBTerms] { lappend tie_faults "spare_${cluster}_$suffix reaches port [$bterm getName]" }
     }
   }
+  set used_faults {}
+  foreach name [dict keys $used_spares] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend used_faults "$name is in use but not in the layout"
+    } elseif {![dict exists $cluster_cells $name]} {
+      lappend used_faults "$name is in use but not a spare cell of a cluster"
+    }
+  }
+  set output_faults [concat $used_faults $output_faults]
+  set aside "clocks"
+  set in_use_text ""
+  if {$used_spares_file ne ""} {
+    set aside "clocks and the [dict size $used_spares] spares in use"
+    set in_use_text ", $used_outputs outputs of the [dict size $used_spares] spares in use each driving a load"
+  }
   result [expr {![llength $tie_faults]}] spares/ties \
-    "$inputs spare inputs, clocks aside, each on its own cluster's lo or hi net, [llength $tie_faults] faults: [listed $tie_faults]"
+    "$inputs spare inputs, $aside aside, each on its own cluster's lo or hi net, [llength $tie_faults] faults: [listed $tie_faults]"
   result [expr {![llength $output_faults]}] spares/outputs \
-    "$outputs spare outputs open but the ties on their own nets, [llength $output_faults] faults: [listed $output_faults]"
+    "$outputs spare outputs open but the ties on their own nets$in_use_text, [llength $output_faults] faults: [listed $output_faults]"
 
   # CLOCKS
   if {$flops_due} {

@@ -543,10 +543,10 @@ def placements(layout):
     return found
 
 
-# The cluster whose removal leaves a register farthest from every other cluster. Cell widths
-# are not in a DEF, so distances run between origins, and that register must lie a margin
-# beyond the reach.
-def stranding_cluster(layout):
+# The cluster whose removal leaves a register farthest from every other cluster, among those
+# that hold no spare in use. Cell widths are not in a DEF, so distances run between origins,
+# and that register must lie a margin beyond the reach.
+def stranding_cluster(layout, used=()):
     places = placements(layout)
     unit = micron(layout)
     cells = {}
@@ -558,6 +558,7 @@ def stranding_cluster(layout):
                for number, found in cells.items()}
     if len(centers) < 2:
         raise ValueError(f"{len(centers)} spare clusters")
+    taken = {SPARE.match(name).group(1) for name in used if SPARE.match(name)}
 
     stranded = []
     for name, master in masters(layout).items():
@@ -565,7 +566,10 @@ def stranding_cluster(layout):
             continue
         x, y = places[name]
         nearest, second = sorted((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centers.items())[:2]
-        stranded.append((second[0] / unit, nearest[1], name))
+        if nearest[1] not in taken:
+            stranded.append((second[0] / unit, nearest[1], name))
+    if not stranded:
+        raise ValueError("no register has a nearest cluster free of spares in use")
     distance, number, register = max(stranded)
     if distance < SPARE_REACH + SPARE_MARGIN:
         raise ValueError(f"no cluster leaves a register beyond {SPARE_REACH + SPARE_MARGIN} um of the others")
@@ -573,9 +577,9 @@ def stranding_cluster(layout):
     return number
 
 
-def spare_cluster_removed(source):
+def spare_cluster_removed(source, used=()):
     layout = source.copy()
-    prefix = f"spare_{stranding_cluster(layout)}_"
+    prefix = f"spare_{stranding_cluster(layout, used)}_"
     connection = re.compile(r"\s*\(\s*" + re.escape(prefix) + r"\S+\s+\S+\s*\)")
     layout.sections["COMPONENTS"] = [statement for statement in layout.sections["COMPONENTS"]
                                      if not statement.split()[1].startswith(prefix)]
@@ -589,9 +593,10 @@ def spare_cluster_removed(source):
     return layout
 
 
-def spare_input_open(source):
+def spare_input_open(source, used=()):
     layout = source.copy()
-    number = min(SPARE.match(name).group(1) for name in masters(layout) if SPARE.match(name))
+    clusters = {SPARE.match(name).group(1) for name in masters(layout) if SPARE.match(name)}
+    number = min(cluster for cluster in clusters if f"spare_{cluster}_NAND2x1_0" not in used)
     drop_pin(layout, f"spare_{number}_NAND2x1_0", "B", f"spare_{number}_hi")
     return layout
 
