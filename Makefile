@@ -1079,6 +1079,7 @@ ci-level: $(CI_LEVEL)
 # BACK END
 include flow/backend.mk
 include handoff.mk
+include eco/eco2.mk
 
 # SIGN-OFF IN CI
 # The sign-off command's function checks on the sources, once for each other core period too, since
@@ -1088,11 +1089,18 @@ include handoff.mk
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_GRADE_CHECKS = design,bench,mutants,coverage
 
-# The three parts run side by side, each sign-off run into its own folder.
-.PHONY: signoff-ci-main signoff-ci-grades signoff-ci-early
+# The four parts run side by side, each sign-off run into its own folder. The last runs the
+# design and bench checks of ECO 2's configuration at each core period, on the patched RTL, with
+# reset_noc_late among the bench's cases.
+.PHONY: signoff-ci-main signoff-ci-grades signoff-ci-early signoff-ci-eco2
 
 signoff-ci:
-	$(MAKE) -j 3 signoff-ci-main signoff-ci-grades signoff-ci-early
+	$(MAKE) -j 4 signoff-ci-main signoff-ci-grades signoff-ci-early signoff-ci-eco2
+
+signoff-ci-eco2:
+	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level eco2-src && \
+	  signoff run signoff/$${level}_eco2.toml --only design,bench -j $(THREADS) --out build/signoff/ci_eco2_$$level \
+	  || exit 1; done
 
 signoff-ci-main:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
@@ -1144,8 +1152,10 @@ checks-final: $(addprefix $(CHECKS_DIR)/,wide_ram_final.txt vt_share_final.txt f
 scan-shift-final: $(LAYOUT_TEST_DIR)/scan_shift_final.log
 	@grep -H -e '^BENCH' -e 'chains pass' $^
 
-# Each command that fails sets the status with which make signoff ends.
-OWN_SIGNOFF_CHECKS = $(MAKE) $(LEVEL_SIGNOFF_CHECKS) checks-final scan-shift-final || status=1
+# Each command that fails sets the status with which make signoff ends. ECO 2's sign-off and
+# checks follow those of the level's release.
+OWN_SIGNOFF_CHECKS = $(MAKE) $(LEVEL_SIGNOFF_CHECKS) checks-final scan-shift-final || status=1; \
+  $(MAKE) eco2-signoff || status=1
 
 # WALL TIMES
 times:

@@ -123,15 +123,16 @@ endif
 # A top's timer reads each hand-off SDC with the block's abstract and timing model and the kit's
 # cell libraries, in an empty folder and an environment without the project's variables. The
 # read must pass, give the level's periods and time every signal port. The lines that name the
-# block's inside (the memory derates, the synchronizer and FIFO word bounds) match nothing
-# there, since the model holds the block, and the abstract's outline shape stands on the OVERLAP
-# layer, which the kit's technology LEF lacks. The timer's warnings of these are counted and
-# listed, and any other warning fails. The check must fail on release 3.0's functional SDC as
-# released, which opens the design file, and on a copy of the level's own with another core period.
+# block's inside (the memory derates, the synchronizer and FIFO word bounds, and the nets of
+# ECO 2's synchronizers) match nothing there, since the model holds the block, and the
+# abstract's outline shape stands on the OVERLAP layer, which the kit's technology LEF lacks.
+# The timer's warnings of these are counted and listed, and any other warning fails. The check
+# must fail on release 3.0's functional SDC as released, which opens the design file, and on a
+# copy of the level's own with another core period.
 SDC_ALONE = $(BUILD)/sdc_alone
 HANDOFF_PERIODS_func = core_clk $(call DESIGN_PERIOD_PS,core_clk) noc_clk $(call DESIGN_PERIOD_PS,noc_clk)
 HANDOFF_PERIODS_shift = core_clk 10000 noc_clk 10000
-SDC_INSIDE = \[WARNING STA-(0354\] cell '\*/fakeram|0363\] pin 'u_(fill|drain)_fifo\.|0349\] instance 'u_(fill|drain)_fifo\.|047[0-9]\] set_(max_delay|false_path) does nothing)
+SDC_INSIDE = \[WARNING STA-(0354\] cell '\*/fakeram|0363\] pin 'u_(fill|drain)_fifo\.|0349\] instance 'u_(fill|drain)_fifo\.|0361\] net 'eco2_|047[0-9]\] set_(max_delay|false_path) does nothing)
 SDC_OVERLAP = \[WARNING ODB-0176\] error: undefined layer \(OVERLAP\) referenced
 RELEASED_SDC = views/3.0/cbuf_compact_func.sdc
 
