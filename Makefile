@@ -434,16 +434,22 @@ $(TEST_DIR)/jitter_reset/reset_spacing_seed%.log: $(VERIF_DIR)/jitter_reset/Vcbu
 	$(prefix_close_checked)
 
 # LISTED MISSES
-# reset_noc_late, a NoC reset during the hold of a core reset that kept a header, fails on the RTL
-# (README, open items). It must end in BENCH FAIL on plain synchronizers. A pass means that the
-# miss is gone and its listing is stale, and a run without a verdict fails too.
-$(TEST_DIR)/misses.log: $(VERIF_DIR)/plain/Vcbuf_tb tests/cases/reset_noc_late.hex
+# reset_noc_late, a NoC reset during the hold of a core reset that kept a header, and
+# reset_noc_reopen, a NoC reset as the fill port opens again after such a core reset, fail on the
+# RTL (README, open items). Each must end in BENCH FAIL on plain synchronizers. A pass means that
+# the miss is gone and its listing is stale, and a run without a verdict fails too.
+MISS_CASES = reset_noc_late reset_noc_reopen
+
+$(TEST_DIR)/misses.log: $(VERIF_DIR)/plain/Vcbuf_tb $(foreach case,$(MISS_CASES),tests/cases/$(case).hex)
 	@mkdir -p $(TEST_DIR)/misses
-	$< +test=reset_noc_late +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/misses/reset_noc_late.log 2>&1 || true
-	verdict=$$($(BENCH_TAIL) $(TEST_DIR)/misses/reset_noc_late.log | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' \
+	rm -f $@.new
+	for case in $(MISS_CASES); do \
+	  $< +test=$$case +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/misses/$$case.log 2>&1 || true; \
+	  verdict=$$($(BENCH_TAIL) $(TEST_DIR)/misses/$$case.log | tail -n 8 | grep -x -e 'BENCH PASS' -e 'BENCH FAIL' \
 	    || echo 'no verdict'); \
-	  [ "$$verdict" = 'BENCH FAIL' ] || { echo "reset_noc_late: $$verdict where a listed miss is expected"; exit 1; }; \
-	  echo "reset_noc_late: BENCH FAIL, a listed miss" > $@
+	  [ "$$verdict" = 'BENCH FAIL' ] || { echo "$$case: $$verdict where a listed miss is expected"; exit 1; }; \
+	  echo "$$case: BENCH FAIL, a listed miss" >> $@.new; done
+	mv $@.new $@
 
 # MEND OF THE LISTED MISS
 # eco/noc_late_hold.patch keeps the core side of each FIFO in its hold while the NoC side holds.
@@ -1089,16 +1095,16 @@ include eco/eco2.mk
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_GRADE_CHECKS = design,bench,mutants,coverage
 
-# The four parts run side by side, each sign-off run into its own folder. The last runs the
-# design and bench checks of ECO 2's configuration at each core period, on the patched RTL, with
-# reset_noc_late among the bench's cases.
+# The four parts run side by side, each sign-off run into its own folder. The last runs, at each
+# core period, reset_noc_late on the patched copy of ECO 2 and the design and bench checks of
+# ECO 2's configuration on the patched RTL.
 .PHONY: signoff-ci-main signoff-ci-grades signoff-ci-early signoff-ci-eco2
 
 signoff-ci:
 	$(MAKE) -j 4 signoff-ci-main signoff-ci-grades signoff-ci-early signoff-ci-eco2
 
 signoff-ci-eco2:
-	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level eco2-src && \
+	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level eco2-src eco2-case && \
 	  signoff run signoff/$${level}_eco2.toml --only design,bench -j $(THREADS) --out build/signoff/ci_eco2_$$level \
 	  || exit 1; done
 

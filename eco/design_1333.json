@@ -69,8 +69,7 @@
       "+test=commands",
       "+test=reset_core",
       "+test=reset_noc",
-      "+test=reset_drain",
-      "+test=reset_noc_late"
+      "+test=reset_drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,4 +1,4 @@
-.PHONY: eco2-src eco2-synth eco2 eco2-backend eco2-test eco2-picture eco2-checks eco2-signoff
+.PHONY: eco2-src eco2-synth eco2 eco2-backend eco2-case eco2-test eco2-picture eco2-checks eco2-signoff
 
 # ECO 2 ON RELEASES 2.2, 3.0 AND 4.1
 # The wait of each FIFO's core side on its NoC side's hold, with its case and its constraints,
@@ -75,6 +75,16 @@ $(ECO2_BUILD)/final.odb: $(STAMPS)/eco2_$(LEVEL).sha
 	  || { tail -20 $(ECO2_BUILD)/logs/eco2.log; exit 1; }
 	awk '/^spare_/ { print $$1 }' $(ECO2_BUILD)/reports/eco2.txt > $(ECO2_BUILD)/reports/spares_used.txt
 
+# THE CASE ON THE PATCHED COPY
+# reset_noc_late on plain synchronizers and with the jitter seeds of make test, at the level's
+# core period. Each run must pass, with its own checks.
+ECO2_CASE_LOGS = $(TEST_DIR)/plain/reset_noc_late.log \
+  $(foreach seed,$(JITTER_SEEDS),$(TEST_DIR)/jitter/reset_noc_late_seed$(seed).log)
+
+eco2-case: $(ECO2_SRC)/.done
+	$(MAKE) -C $(ECO2_SRC) LEVEL=$(LEVEL) THREADS=$(THREADS) $(ECO2_CASE_LOGS)
+	@grep -H -x 'BENCH PASS' $(addprefix $(ECO2_SRC)/,$(ECO2_CASE_LOGS))
+
 # TESTS OF THE PATCHED COPY
 # The own benches, the reset seeds with reset_noc_late among the cases, and the handshake proofs
 # on the mended RTL at the level's core period.
@@ -115,8 +125,15 @@ $(ECO2_BUILD)/reports/eco2.png: $(ECO2_BUILD)/final.odb eco/eco2_picture.py flow
 eco2-checks: $(ECO2_BUILD)/backend.done
 	$(MAKE) $(ECO2_SHARED) checks-final scan-shift-final
 
+# The derivative shares the RTL and core period of cbuf_1200, whose sign-off runs the tests of
+# the patched copy, as the levels' own sign-off checks do.
+ECO2_TESTS = $(if $(filter $(LEVEL),$(PERIOD_LEVELS)),eco2-test)
+
+# ECO2_SIGNOFF_FLAGS = --release holds the run to the release bars.
+ECO2_SIGNOFF_FLAGS ?=
+
 eco2-signoff: eco2-backend eco2-picture
-	status=0; signoff run $(ECO2_CONFIG) -j 8 || status=$$?; \
-	$(MAKE) eco2-test eco2-checks || status=1; exit $$status
+	status=0; signoff run $(ECO2_CONFIG) $(ECO2_SIGNOFF_FLAGS) -j 8 || status=$$?; \
+	$(MAKE) $(ECO2_TESTS) eco2-checks || status=1; exit $$status
 
 endif

@@ -1317,6 +1317,29 @@ def case_reset_noc_late(prefix_pair=False):
     return case
 
 
+def case_reset_noc_reopen(prefix_pair=False):
+    case = Case("reset_noc_reopen", 1811, prefix_pair=prefix_pair)
+    scenario, rng = case.scenario, case.rng
+    host = Host(case)
+    host.write_lines(1, 240, [rng.getrandbits(128) for _ in range(2)])
+    scenario.wait_idle()
+
+    # A NOC RESET AS THE FILL PORT OPENS AGAIN AFTER A CORE RESET
+    # As reset_noc_late, with the NoC reset 9.3 to 16.3 ns after the core reset's fall, from the end of the fill
+    # FIFO's hold to past the core side's. The status read clears the flags, so that each pair stands alone. Where
+    # the NoC reset falls within about two NoC cycles after the port opens, the core side reads the kept header
+    # after the NoC reset has fallen, or just before, and the status read shows the error flag that the lost
+    # header must not set.
+    for fall in (100, 300, 500, 700, 900, 1100):
+        for number, gap in enumerate(range(5000 - fall, 12000 - fall, 250)):
+            kept = header(0xF, 0, 0xE00 + number)
+            scenario.core_reset(fall_ps=fall, low_ps=450, gap_ps=gap, edges=scenario.FIRST_EDGE)
+            scenario.noc_reset(cut=[kept], taken=1)
+            host.read_status(clear=True)
+            scenario.wait_idle()
+    return case
+
+
 # Low times of core_rst_n and noc_rst_n in ps, short and then longer than the four NoC cycles of power-up, with
 # each domain released first in turn
 BOTH_PULSES = ((400, 700), (700, 400), (2600, 5200), (5200, 2600))
@@ -1756,6 +1779,7 @@ CASES = {
     "reset_twice": case_reset_twice,
     "reset_spacing": case_reset_spacing,
     "reset_noc_late": case_reset_noc_late,
+    "reset_noc_reopen": case_reset_noc_reopen,
     "latency": case_latency,
     "xcheck": case_xcheck,
     "prefix_last": case_prefix_last,
