@@ -590,6 +590,38 @@ $(TEST_DIR)/drain_room.log: $(VERIF_DIR)/room_over/Vcbuf_tb $(VERIF_DIR)/room_un
 	  || { echo "reset_drain fails the drain room copies for another reason"; exit 1; }
 	echo "reset_drain fails with the drain room one entry over and one under" > $@
 
+# BUSY INDEX HALF
+# stream_halves loads index half 1 while a run reads half 0, so that the next run is queued in
+# time. On a copy of the stream unit that counts half 1 busy whenever a run is active, as
+# sign-off's mutant of active_halves[1] stuck at 1 does, the write waits for the first run, and
+# its 40 beats on the fill port, 60 core cycles, then stand between the two runs, which puts
+# the operand rate of the 240 windows at 800 per 1000 cycles or less. The RTL must keep 900 or
+# more, and the copy must fall below.
+BUSY_HALF_SOURCES = $(filter-out rtl/cbuf_stream.sv,$(RTL_FILES)) $(BENCH_MODELS) tb/cbuf_tb_player.sv
+BUSY_HALF_RATE = 900
+
+$(eval $(call bench_build,busy_half,cbuf_tb,$(BUSY_HALF_SOURCES) $(VERIF_DIR)/busy_half/cbuf_stream.sv))
+
+$(BENCH_STAMPS)/bench_busy_half.sha: $(VERIF_DIR)/busy_half/cbuf_stream.sv
+
+$(VERIF_DIR)/busy_half/cbuf_stream.sv: rtl/cbuf_stream.sv tests/cases/busy_half_stream.py
+	python3 tests/cases/busy_half_stream.py --rtl $< --out $@
+
+# $(call operand_rate,LOG): the operand rate that a run printed, or nothing
+operand_rate = $$(sed -n 's/^FIGURE op_per_kcycle \([0-9]*\)$$/\1/p' $(1))
+
+$(TEST_DIR)/busy_half.log: $(VERIF_DIR)/plain/Vcbuf_tb $(VERIF_DIR)/busy_half/Vcbuf_tb tests/cases/stream_halves.hex
+	@mkdir -p $(TEST_DIR)/busy_half
+	$(VERIF_DIR)/plain/Vcbuf_tb +test=stream_halves +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/busy_half/rtl.log 2>&1 || true
+	$(VERIF_DIR)/busy_half/Vcbuf_tb +test=stream_halves +period_ns=$(BENCH_PERIOD_NS) > $(TEST_DIR)/busy_half/copy.log 2>&1 || true
+	rtl=$(call operand_rate,$(TEST_DIR)/busy_half/rtl.log); copy=$(call operand_rate,$(TEST_DIR)/busy_half/copy.log); \
+	  $(BENCH_TAIL) $(TEST_DIR)/busy_half/rtl.log | tail -n 8 | grep -qx 'BENCH PASS' \
+	    || { tail -20 $(TEST_DIR)/busy_half/rtl.log; exit 1; }; \
+	  [ -n "$$rtl" ] && [ -n "$$copy" ] || { echo "stream_halves printed no operand rate"; exit 1; }; \
+	  [ $$rtl -ge $(BUSY_HALF_RATE) ] || { echo "stream_halves: $$rtl windows per 1000 cycles on the RTL"; exit 1; }; \
+	  [ $$copy -lt $(BUSY_HALF_RATE) ] || { echo "stream_halves: $$copy windows per 1000 cycles on the busy half copy"; exit 1; }; \
+	  echo "stream_halves: $$rtl windows per 1000 cycles on the RTL, $$copy with index half 1 busy during every run" > $@
+
 # LAST PREFIX WORD
 # The prefix cases must fail on copies of the compressor or the decompressor that break the grade's
 # prefix write or read, each copy on the cases listed for it. On a copy that spoils the row of an
@@ -732,13 +764,13 @@ bench-builds: $(filter-out $(foreach depth,3 4 5 8,$(VERIF_DIR)/depth$(depth)/%)
 test: $(addprefix $(TEST_DIR)/,latency.log depth2_credits.log depth2_workload.log depth7_workload.log \
   depth6_workload.log xcheck.log cases.log) $(JITTER_LOGS) $(PLAIN_LOGS) $(RESET_JITTER_LOGS) $(TEST_DIR)/naive_fifo.log \
   $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log \
-  $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS) $(TEST_DIR)/misses.log
+  $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) $(SHARED_EDGE_RUNS) $(TEST_DIR)/busy_half.log $(TEST_DIR)/misses.log
 	@grep -H -e '^FIGURE' -e '^BENCH' -e 'short of full rate' -e '^shared edges' \
 	  $(filter-out %naive_fifo.log %broken_handshake.log %drain_room.log %gate_open.log %gate_drop.log \
-	    %prefix_last_word.log %prefix_close.log %shared_edge_late.log %misses.log,$^)
+	    %prefix_last_word.log %prefix_close.log %shared_edge_late.log %busy_half.log %misses.log,$^)
 	@tail -qn 1 $(TEST_DIR)/naive_fifo.log $(TEST_DIR)/broken_handshake.log $(TEST_DIR)/drain_room.log \
 	  $(TEST_DIR)/gate_open.log $(TEST_DIR)/gate_drop.log $(TEST_DIR)/prefix_last_word.log $(PREFIX_CLOSE_RUNS) \
-	  $(TEST_DIR)/shared_edge_late.log $(TEST_DIR)/misses.log
+	  $(TEST_DIR)/shared_edge_late.log $(TEST_DIR)/busy_half.log $(TEST_DIR)/misses.log
 
 # MACRO SELECTS
 # Selects of each macro in a window of the sustained workload, counted by the cycle's rising edge,

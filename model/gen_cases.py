@@ -298,6 +298,34 @@ def case_workload(prefix_pair=False):
     return case
 
 
+def case_stream_halves(prefix_pair=False):
+    case = Case("stream_halves", 111, figures=True, prefix_pair=prefix_pair)
+    scenario, rng = case.scenario, case.rng
+    host = Host(case)
+    case.credit_after(None, CREDIT_DELAY, cycles=4)
+    host.set_layer(step_term(1, 0, 3), step_term(1, 1, 1), 0)
+    load_tables(host, rng, 32, 16, [(0, 160)])
+    load_buffer(host, 0, [random_window(rng) for _ in range(40)], [(ZERO, 0), (SIGNED4, 0), (HIGH4, 0)])
+    host.set_dict(1, [(ZERO, 0), (SIGNED4, 0), (UNSIGNED4, 0)])
+    scenario.wait_idle()
+
+    # ONE HALF LOADED WHILE A RUN READS THE OTHER
+    # The indices of the second run go into half 1 while the first run reads half 0, so the second run is
+    # queued in time and the operand port runs at full rate from the first window to the last.
+    host.run(0, 40, 4, 0)
+    host.write_index(256, random_index_rows(rng, 80, range(32), range(16)))
+    host.run(0, 40, 2, 512)
+    host.open_output(1, 160)
+    for _ in range(160):
+        scenario.writeback(random_window(rng, zero=0.3, small=0.5, nonzero=False))
+    scenario.wait_idle()
+
+    host.read_status()
+    host.read_prefix(1, 0, 80)
+    host.read_lines(1, 0, lines_used(scenario))
+    return case
+
+
 def case_random(name, seed, prefix_pair=False):
     case = Case(name, seed, fill=70, drain=60, writeback=65, senders_drop=True, prefix_pair=prefix_pair)
     scenario, rng = case.scenario, case.rng
@@ -1763,6 +1791,7 @@ def case_prefix_reset(name, prefix_pair):
 
 CASES = {
     "workload": case_workload,
+    "stream_halves": case_stream_halves,
     "random1": lambda prefix_pair=False: case_random("random1", 201, prefix_pair),
     "random2": lambda prefix_pair=False: case_random("random2", 202, prefix_pair),
     "random3": lambda prefix_pair=False: case_random("random3", 203, prefix_pair),
