@@ -878,10 +878,62 @@ corrected.
        after the NoC reset and executes the header, and the status read
        shows the error flag, where the NoC reset empties the fill FIFO.
      - moderate
-     - Open. The core side of each FIFO is to stay in its hold while the
-       NoC side holds, through one more synchronizer in each FIFO
-       (``eco/noc_late_hold.patch``). On a copy of the project it passes
-       every reset case and the handshake proofs (``make noc-late-mend``,
-       run 28); it needs an ECO on the three levels' layouts.
-     - ``reset_noc_late``, a listed miss in ``make test`` (run 28)
+     - Fixed by ECO 2 in releases 2.3, 3.1 and 4.2: the core side of each
+       FIFO stays in its hold while the NoC side holds, through one more
+       synchronizer in each FIFO (``eco/noc_late_hold.patch``), made in
+       metal with spare cells on the routed layouts of releases 2.2, 3.0
+       and 4.1, which keep the fault.
+     - ``reset_noc_late``: a listed miss in ``make test`` on the main
+       sources; on the patched copy in ``make eco2-test`` (seeds 1 to 40
+       and plain synchronizers) and in the sign-off bench of each ECO 2
+       configuration (run 29)
 
+ECO 2, releases 2.3, 3.1 and 4.2
+--------------------------------
+
+ECO 2 makes the mend of row 62 in metal on the three routed layouts. The
+patched RTL was read by a reviewer who had not written it, with the
+project's benches on a patched copy and sweeps of the NoC reset through
+and past a core reset's hold (576 pairs a run), at both core periods, on
+plain synchronizers and jitter seeds 1 to 6. No NoC reset that fell while
+the NoC side still held led to a kept header being executed. The review
+found two faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 63
+     - On the patched copy, the naive FIFO, whose write pointer takes its
+       domain's reset at once, passes ``reset_core``, ``reset_noc`` and
+       ``reset_drain`` at jitter seed 2, at both core periods; before the
+       mend it failed ``reset_noc`` at every seed. The NoC side's hold now
+       reaches the core side before the cleared pointer at the phase of the
+       NoC reset that the locked player sets.
+     - moderate
+     - None. The RTL is more robust, not worse: at that seed the naive
+       pointer never reaches a core side that does not hold. A case with
+       the pointer scenario of ``reset_noc`` 48 times also passed the naive
+       FIFO at seed 2 and was not kept.
+     - the copy's ``make test``, which lists seed 2 as a miss that fails if
+       the naive FIFO is ever caught there (run 29)
+   * - 64
+     - A core reset keeps an unknown opcode at its first NoC edge, the fill
+       FIFO's NoC side leaves its hold 11.2 ns after the core reset's fall
+       and opens the port a NoC edge later, and ``noc_rst_n`` falls
+       0.31 ns after that. ``wr_clearing`` is low for one NoC cycle before
+       the new request, so the core side's synchronized hold has a gap of
+       one or two core cycles, and it reads and executes the header after
+       the NoC reset has fallen. The status read shows the error flag.
+     - low
+     - None in ECO 2. Releases 2.2, 3.0 and 4.1 read the header just before
+       the NoC reset at this timing and show the same flag. Closing the gap
+       would need the NoC side's hold register to stay high until the new
+       request has been raised, another change of the netlists.
+     - ``reset_noc_reopen``, a listed miss in ``make test`` of the main
+       sources and of the patched copy (run 29)

@@ -618,7 +618,9 @@ core side's acknowledge of it is still high, raises the new request only once th
 acknowledge has fallen, and the core side can leave its hold meanwhile. If
 a core reset kept words in the fill FIFO just before, they then reach the
 command unit and take effect, although the NoC reset should have emptied
-the FIFO. This is an open fault (``reset_noc_late``).
+the FIFO. Releases 2.2, 3.0 and 4.1, which the main sources build, keep
+this fault (``reset_noc_late``), and ECO 2 mends it in releases 2.3, 3.1
+and 4.2 (ECO 2, below).
 
 Weight path
 -----------
@@ -1184,6 +1186,95 @@ The own and sign-off checks treat the spares as follows.
    * - sign-off ``electrical``, ``slack``, constraint checks
      - the flops' clock pins are timed on their trees; the data pins are
        tied, so they start no path
+
+ECO 2
+-----
+
+Releases 2.3, 3.1 and 4.2 mend the NoC reset that falls during a core
+reset's hold (Resets) on the routed layouts of releases 2.2, 3.0 and 4.1,
+in metal alone, with spare cells of their base layers. The main sources
+still build the three earlier releases. The RTL, constraints and test
+changes of the fix are patches in ``eco/``, which make applies to a copy of
+the project under ``build/eco2/src``: ``noc_late_hold.patch`` (RTL),
+``noc_late_formal.patch`` (the proofs' wrappers), ``eco2_sdc.patch`` (the
+new synchronizers' bounds) and ``eco2_tests.patch`` (``reset_noc_late``
+among the reset cases, where the main sources list it as a miss).
+
+The core side of each FIFO now also holds while its NoC side holds. The NoC
+side's registered hold (``wr_clearing`` of the fill FIFO, and a new
+register ``rd_clearing`` of the drain FIFO, whose output nothing read
+before) enters a two-flop synchronizer on ``core_clk``, and its output is
+one more term of the core side's ``hold``. The NoC side holds for as long
+as its request is owed, so a NoC reset that falls while the NoC side still
+holds for a core reset finds the core side held until the new request
+arrives, and the words kept after the core reset are cleared with the rest
+of the FIFO. One window remains. The NoC side's hold register is low for
+one NoC cycle between the end of its hold and the new request of a NoC
+reset that falls in that cycle, so the synchronized hold has a gap of one
+or two core cycles, in which the core side can still read a kept word
+(design review, row 64). The core side's hold now lasts
+until one NoC edge and two or three core edges after the NoC side's has
+ended, so its ports may open up to one NoC cycle and three core cycles
+later than before. The four
+handshake proofs of ``make formal``, the recovery within 32 NoC cycles
+among them, pass on the patched RTL, and ``reset_noc_late`` passes there
+with seeds 1 to 40 and on plain synchronizers at both core periods.
+
+The layout change is one scripted stage on each routed database
+(``eco/eco2.tcl``, ``make eco2``):
+
+* Each FIFO side's hold is found by its function in the routed netlist,
+  as the one net of either polarity that a logic gate drives and whose
+  signature over random states equals that of the RTL's ``hold``
+  (``eco/eco2_nets.py``). Every other copy of the level lies behind it.
+* A spare AND2 (for a root of inverted polarity) or OR2 with an inverter
+  (for one of true polarity) takes the root and the synchronizer's output,
+  and takes over every load of the root. Its cluster is the one that
+  leaves the largest worst slack at the root's loads, counting half a
+  picosecond at SS for each micron of detour.
+* The two synchronizer flops come from one cluster, the nearest that has
+  two free ``core_clk`` flops, with an inverter before each, so that each
+  flop holds the level of the resynthesized register. The drain FIFO's new
+  register is the ``noc_clk`` spare flop nearest its NoC side's hold.
+* Only the nets whose pins changed are routed again, the used clusters'
+  tie nets among them. No cell is added, moved or resized, and the spare
+  flops keep their clocks and stay out of the scan chains, so the chain
+  table and the scan shift bench are unchanged. The stage records the
+  spares in use in the database (``spare_used``) and in
+  ``reports/spares_used.txt``, and every stage's spare count and the
+  floorplan check hold those spares to their new nets and the others to
+  their ties.
+* The patched SDC files give the new first stages the bound of the other
+  synchronizers, one core period with the hold check cut, and find them by
+  the nets that the stage gives their inputs (``eco2_fill_hold_sync_d``,
+  ``eco2_drain_hold_sync_d``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - fill FIFO
+     - drain FIFO
+     - NoC side hold register
+   * - ``cbuf_1200``
+     - AND2 of cluster 00, flops of cluster 20
+     - AND2 of cluster 23, flops of cluster 38
+     - flop of cluster 23
+   * - ``cbuf_1200_compact``
+     - AND2 of cluster 23, flops of cluster 51
+     - AND2 of cluster 53, flops of cluster 26
+     - flop of cluster 49
+   * - ``cbuf_1333``
+     - AND2 of cluster 00, flops of cluster 68
+     - OR2 and inverter of cluster 77, flops of cluster 42
+     - flop of cluster 63
+
+Eleven spares are used on the 1.2 GHz levels and twelve on the grade. The
+synchronizer flops stand up to about 80 um from their gate, since the
+clusters near the FIFOs' control registers hold one flop of each clock.
+That wire lies on the synchronizer's output, which has most of a cycle to
+spare, and not between its two stages.
 
 Compact derivative
 ------------------

@@ -38,7 +38,7 @@
  
  $(TEST_DIR)/misses.log: $(VERIF_DIR)/plain/Vcbuf_tb $(foreach case,$(MISS_CASES),tests/cases/$(case).hex)
  	@mkdir -p $(TEST_DIR)/misses
-@@ -802,7 +809,7 @@
+@@ -834,7 +841,7 @@
  # at a time, and reset_spacing on the bench with reset release jitter too. The runs go on past the errors of the reset handshake check, so that the summary
  # counts its early hold ends, and the target fails on any run that does not pass or has no verdict,
  # or lacks a clean macro clock check of each memory.

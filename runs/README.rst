@@ -278,6 +278,18 @@ reach the stage that gives the figure.
      - 0
      - 0
      - the layouts of runs 17, 19 and 26, byte for byte
+   * - 29
+     - eabf275
+     - ECO 2 in metal on the three routed layouts, whole sign-off of each
+       ECO configuration with ``--record``, and a clean ``make signoff``
+       of the six levels
+     - 0 (worst +43.5, +55.1, +44.5)
+     - 0
+     - +14.0, +13.9, +14.1 (FF)
+     - 0
+     - 0
+     - the cells and places of runs 17, 19 and 26; 11, 11 and 12 spares in
+       use, 20, 20 and 21 nets routed again
 
 Slack of runs 03 to 09, 11 and 12 is the sign-off command's, on extracted
 parasitics; that of run 10 is the placer's and the tree repair's. Runs 01
@@ -286,7 +298,8 @@ run 21 at 0.750 ns (the 1.333 GHz grade) with releases 2.2 and 3.0 rebuilt
 at 0.833 ns. ``signoff.csv`` holds the main figures of run 06 under
 ``cbuf``, those of run 08 under ``cbuf_eco1``, those of run 17 under
 ``cbuf_1200``, those of run 19 under ``cbuf_1200_compact`` and those of run
-21 under ``cbuf_1333``, written
+21 under ``cbuf_1333``, those of run 29 under ``cbuf_1200_eco2``,
+``cbuf_1200_compact_eco2`` and ``cbuf_1333_eco2``, written
 by the sign-off command's ``--record`` option, for its record check. Run 08 routed eight nets again
 by an incremental global route, which printed no overflow figure, and a
 detailed route with 0 violations.
@@ -355,3 +368,7 @@ Records:
   interface's core reset spacing and its sweeps, the port latency bounds,
   the review with its open fault and a mend tried on a copy, and release
   4.1.1 from a clean checkout.
+* ``29_eco2.rst``: ECO 2, the mend of the NoC reset in a core reset's hold
+  made with spare cells on the three routed layouts, the choice of the
+  gate's cluster by slack, the equivalence in two steps, the review of the
+  mend, and releases 2.3, 3.1 and 4.2.
