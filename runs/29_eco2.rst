@@ -131,7 +131,60 @@ Sign-off
 Each level's whole sign-off run of its ECO configuration, with
 ``--record`` (``runs/signoff.csv``), on the layouts of this run:
 
-RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict with ``--record``
+     - setup at SS, hold at FF
+     - power at TT, wire
+   * - ``cbuf_1200_eco2``
+     - ``SIGNOFF FAIL``, 29 passed; failed: design
+     - +43.5 ps, +14.0 ps
+     - 91.94 mW, 344,302 um
+   * - ``cbuf_1200_compact_eco2``
+     - ``SIGNOFF PASS``, 30 passed
+     - +55.1 ps, +13.9 ps
+     - 91.94 mW, 344,119 um
+   * - ``cbuf_1333_eco2``
+     - ``SIGNOFF OPEN``, 29 passed; open: crossings
+     - +44.5 ps, +14.1 ps
+     - 94.76 mW, 346,608 um
+
+``design`` failed on ``cbuf_1200_eco2`` alone because the patched
+copy's bench then had 13 runs, one over the limit of 12; the extra run was
+dropped from ``eco/design.json``, and ``--only design`` then passed. The
+open item of ``cbuf_1333_eco2`` is release 4.1's tool item,
+``crossings:other/scan_en``, which stands in ``signoff/pending``.
+
+A clean checkout of f1e0416, beside the locked limits and sign-off bench,
+with an empty build folder and an empty HOME, then ran ``make signoff
+THREADS=8 ECO2_SIGNOFF_FLAGS=--release``, from 13:29 to 17:08 (218.8
+minutes). It rebuilt the
+layouts of releases 2.2, 3.0 and 4.1 byte for byte and the ECO layouts
+with every figure above, and compared the eleven views of releases 2.3,
+3.1 and 4.2 byte for byte (``rebuilt``). Its verdicts:
+
+::
+
+   SIGNOFF PASS cbuf_1200: 30 passed
+   SIGNOFF PASS cbuf_1200_eco2: 31 passed
+   SIGNOFF PASS cbuf_1200_compact: 30 passed
+   SIGNOFF PASS cbuf_1200_compact_eco2: 31 passed
+   SIGNOFF OPEN cbuf_1333 (not signed off): 29 passed; open: crossings
+   SIGNOFF FAIL cbuf_1333_eco2 (not signed off): 30 passed; failed: crossings
+
+The last is the tool item again, which a ``--release`` run does not take
+as open; sign-off 1.6d now words it "scan_en: matches no crossing that
+an earlier entry has not taken" and still notes "scan_en is taken as 0,
+so paths along the scan chains are not searched". The make run ended
+with exit status 2 for that verdict alone: every own check of the six
+levels passed, ``make test``, ``reset-seeds`` and ``spacing-sweep`` at
+both core periods, with ``reset_noc_late`` and ``reset_noc_reopen`` as
+listed misses, and the patched copy's ``make test``, ``reset-seeds`` and
+``make formal`` for ``cbuf_1200`` and ``cbuf_1333`` (four proofs passed
+and the old FIFO failed, at each core period), with ``reset_noc_reopen``
+and the naive FIFO's seed 2 as listed misses.
 
 What was not run
 ----------------

@@ -279,10 +279,10 @@ reach the stage that gives the figure.
      - 0
      - the layouts of runs 17, 19 and 26, byte for byte
    * - 29
-     - eabf275
+     - eabf275, f1e0416
      - ECO 2 in metal on the three routed layouts, whole sign-off of each
-       ECO configuration with ``--record``, and a clean ``make signoff``
-       of the six levels
+       ECO configuration with ``--record`` (eabf275), and a clean ``make
+       signoff`` of the six levels (f1e0416)
      - 0 (worst +43.5, +55.1, +44.5)
      - 0
      - +14.0, +13.9, +14.1 (FF)
