@@ -1095,8 +1095,9 @@ CI_LOGS = build/ci
 
 .PHONY: ci-level ci-levels ci-periods signoff-early signoff-grade
 
+# A bench build keeps about three cores busy, so five are made side by side.
 ci: $(CI_SHARED)
-	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level bench-builds || exit 1; done
+	for level in $(PERIOD_LEVELS); do $(MAKE) -j 5 LEVEL=$$level bench-builds || exit 1; done
 	$(MAKE) -j 3 ci-periods ci-levels
 
 ci-periods: $(addprefix $(CI_LOGS)/bench_,$(addsuffix .done,$(PERIOD_LEVELS)))
