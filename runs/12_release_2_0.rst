@@ -21,7 +21,7 @@ compares came out equal to ``signoff.csv``.
 
 An earlier clean clone of the same commit, made outside the project's
 parent folder, had no lock beside it: its sign-off run reported the lock
-check as not applicable (``there is no ../shared/lock``) and passed the
+check as not applicable, since it found no lock folder, and passed the
 rest. That run does not count as the release; the clone beside the lock
 does.
 
