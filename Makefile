@@ -1128,36 +1128,37 @@ include eco/eco2.mk
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 SIGNOFF_GRADE_CHECKS = design,bench,mutants,coverage
 
-# The four parts run side by side, each sign-off run into its own folder. The last runs, at each
-# core period, reset_noc_late on the patched copy of ECO 2 and the design and bench checks of
-# ECO 2's configuration on the patched RTL.
-# The parts share the machine's 15 cores by a thread count each, 5 + 5 + 2 + 3, whatever THREADS
-# says: with 8 threads each, 32 jobs on 15 cores, a mutants run once ended in ERROR, its bench
-# script not started ("Text file busy"), a fault of the sign-off command under load, not of the
-# design or bench.
-.PHONY: signoff-ci-main signoff-ci-grades signoff-ci-early signoff-ci-eco2
-CI_THREADS_MAIN = 5
-CI_THREADS_GRADES = 5
-CI_THREADS_EARLY = 2
-CI_THREADS_ECO2 = 3
+# Two phases, each within the machine's 15 cores at 5 threads a run, whatever THREADS says: first
+# the function checks of both core periods and ECO 2's part side by side, then the three levels'
+# early checks side by side. Each sign-off run goes into its own folder. ECO 2's part runs, at
+# each core period, reset_noc_late on the patched copy and the design and bench checks of ECO 2's
+# configuration on the patched RTL. With four parts at 8 threads each, 32 jobs on 15 cores, a
+# mutants run once ended in ERROR with its bench script not started ("Text file busy"), a fault of
+# the sign-off command under load, not of the design or bench.
+CI_THREADS = 5
+SIGNOFF_CI_EARLY = $(addprefix signoff-ci-early-,$(LEVELS))
+.PHONY: signoff-ci-main signoff-ci-grades signoff-ci-eco2 signoff-ci-early $(SIGNOFF_CI_EARLY)
 
 signoff-ci:
-	$(MAKE) -j 4 signoff-ci-main signoff-ci-grades signoff-ci-early signoff-ci-eco2
+	$(MAKE) -j 3 signoff-ci-main signoff-ci-grades signoff-ci-eco2
+	$(MAKE) -j 3 signoff-ci-early
 
 signoff-ci-eco2:
-	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level THREADS=$(CI_THREADS_ECO2) eco2-src eco2-case && \
-	  signoff run signoff/$${level}_eco2.toml --only design,bench -j $(CI_THREADS_ECO2) --out build/signoff/ci_eco2_$$level \
+	for level in $(PERIOD_LEVELS); do $(MAKE) LEVEL=$$level THREADS=$(CI_THREADS) eco2-src eco2-case && \
+	  signoff run signoff/$${level}_eco2.toml --only design,bench -j $(CI_THREADS) --out build/signoff/ci_eco2_$$level \
 	  || exit 1; done
 
 signoff-ci-main:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(CI_THREADS_MAIN) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/ci
 
 signoff-ci-grades:
 	for level in $(filter-out $(LEVEL),$(PERIOD_LEVELS)); do \
-	  $(MAKE) LEVEL=$$level THREADS=$(CI_THREADS_GRADES) signoff-grade || exit 1; done
+	  $(MAKE) LEVEL=$$level THREADS=$(CI_THREADS) signoff-grade || exit 1; done
 
-signoff-ci-early:
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level THREADS=$(CI_THREADS_EARLY) signoff-early || exit 1; done
+signoff-ci-early: $(SIGNOFF_CI_EARLY)
+
+$(SIGNOFF_CI_EARLY): signoff-ci-early-%:
+	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) signoff-early
 
 # The bench, mutants and coverage of the level's grade at its core period.
 signoff-grade:
